@@ -26,11 +26,11 @@ Runs
    * - ``range_edges``
      - Bounds 0 and 65535, equal bounds, overlaps, disabled entries, one entry with a lookup on port 65535, table writes during traffic
    * - ``range_tables``
-     - Every entry of both tables written, read back and hit, with odd low and even high bounds
+     - Every entry of both tables written, read back and hit, with odd low and even high bounds, then each entry narrowed to one port of the form 4n+2 and to its complement, with lookups on either side of each bound
    * - ``ranks``
      - All 16 subsets of instances hitting, tied ranks, rank changes during traffic
    * - ``rule_fill``
-     - All 256 rules of instance 0 with keys that isolate each rule, 32 rules in each other instance, deletes and re-inserts, then CLEAR
+     - All 256 rules of every instance with keys that isolate each rule (instance 0 from the bottom up, instances 1 to 3 from the top down), each checked on its key and on a near miss in every slice, deletes and re-inserts, deletion of the rules whose two hex digits are equal, then CLEAR
    * - ``core_reset``, ``apb_reset`` at another ``pclk`` period
      - The same with a drifting phase between the clocks
 
@@ -74,15 +74,38 @@ Known weaknesses
 
 These are listed so that later tests can close them. None is hidden by a changed design.
 
-- Read-back through lookups shows only the winning rule, so a stray bit above the winner is not seen. Instances 1 to 3 are filled only partly by ``rule_fill``, and per-bit mutants there can survive (``u_match1`` ``pair_match`` bit 244 and a rule copy bit of slice 8 in the CI run at commit 6a345f7).
+- Read-back through lookups shows only the winning rule. ``rule_fill`` loads all 256 rules of every instance and checks each rule on its own key and on a near miss in each slice, but a near miss in slices 0 to 2 changes the destination port, whose code then differs in more than one slice. A read bit stuck at 1 in one of those slices can go unseen.
 - Lookups that overlap a CLEAR are checked for timing only, and lookups with more than two allowed results around a half-written rule are left out.
 - An APB reset during a waiting read, both resets at once, and scan mode are not exercised. The end of the window after a core reset in which transfers get ``pslverr`` is not probed.
 - A second core reset within about three ``pclk`` cycles of the reset flag clearing can let the old flag acknowledge clear the new flag early. A transfer started then may take effect and still report ``pslverr``. This was found by reading the design and is not tested.
+- The busy guards of ``acl_match`` and the reset of the encoder's request valid bit cannot be reached through the top, which refuses a start or an operand write to a busy instance and resets its own valid chain. ``tb/acl_match_busy_tb.sv`` drives one match partition alone, starts a CLEAR and an INSERT and rewrites the operands while an update runs, and then checks the rules by lookups. The match partition's sign-off configuration runs it as an extra bench, and it catches both guard mutants. The encoder's valid bit has no such bench.
 
 Mutant survivors
 ----------------
 
-The bars pass at every level. The survivors of the CI run at commit 6a345f7 are:
+The mutant bars pass at every level. The top and encoder figures are from the bench and mutant runs on the vectors of this change, and the match figures from its mutant run with the partition bench added. The match partition's configuration also runs ``tb/acl_match_busy_tb.sv`` as an extra bench, which counts in CI but not at a release. The top bench alone catches 29 of 30 and 19 of 20 there, which is what binds at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench time, all runs
+     - All modules
+     - Control logic
+   * - ``bosna_acl``
+     - 22.0 s
+     - 29 of 30 caught, 1 set aside
+     - 20 of 20 caught
+   * - ``acl_match``
+     - 23.0 s, and the partition bench
+     - 30 of 30 caught, 1 set aside
+     - 20 of 20 caught
+   * - ``acl_renc``
+     - 22.4 s
+     - 29 of 30 caught
+     - 20 of 20 caught
+
+The survivors are:
 
 .. list-table::
    :header-rows: 1
@@ -91,20 +114,8 @@ The bars pass at every level. The survivors of the CI run at commit 6a345f7 are:
      - Mutant
      - Why it survives
    * - ``bosna_acl``
-     - Clock inverted on the rule register's gate in ``acl_match``
-     - The register loads the same value half a cycle early, and no output shows it.
-   * - ``bosna_acl``
-     - ``u_match1`` read word bit stuck at 0 in the first AND level
-     - Instance 1 holds no rule with that bit (see above).
-   * - ``bosna_acl``
-     - ``u_match1`` slice 8 rule copy bit 7 stuck at 1 in the select decoder
-     - Instance 1 is loaded only with the rules that ``rule_fill`` gives it, and none of them tells the two halves of the rule range apart in that slice.
-   * - ``acl_match``
-     - The busy guards on a start and on an operand write
-     - The top refuses both accesses with ``pslverr`` before they reach a busy instance.
+     - Clock inverted on the rule register's gate in ``u_match0``
+     - The register loads the same value at the falling edge of the cycle in which it is written, half a cycle early. No rising edge samples it in between, so no output can show it.
    * - ``acl_renc``
      - ``req_valid_q`` without its reset
      - The encoder lets one key through as reset ends, and the top's own valid chain drops it.
-   * - ``acl_renc``
-     - Port bit 1 stuck at 1 in the high-bound compare of destination entry 30
-     - Reachable. No test gives that entry a high bound with bit 1 clear.

@@ -48,3 +48,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained after synthesis, and the RTL ties scan_out low"
+
+# Partition bench for the busy guards, which the top's bridge never lets a
+# start or an operand write reach
+[[extra_bench]]
+top = "acl_match_busy_tb"
+files = ["tb/acl_match_busy_tb.sv"]
+plusargs = ["+seed=1"]

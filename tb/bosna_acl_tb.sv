@@ -2,8 +2,8 @@
 module bosna_acl_tb;
 
   localparam int LATENCY = 11;
-  localparam int SCRIPT_DEPTH = 4096;
-  localparam int LOOKUP_DEPTH = 16384;
+  localparam int SCRIPT_DEPTH = 8192;
+  localparam int LOOKUP_DEPTH = 32768;
   localparam int SEGMENTS = 64;
   localparam int RESETS = 16;
   localparam int APB_WAIT_LIMIT = 4000;
@@ -90,7 +90,7 @@ module bosna_acl_tb;
   real   clk_period = 0.8;
   real   pclk_period = 10.0;
   real   pclk_phase = 1.37;
-  longint max_cycles = 400000;
+  longint max_cycles = 800000;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin

@@ -1028,6 +1028,27 @@ def build_range_tables():
     segment = sc.segment(tuples(), [sc.model])
     sc.traffic(segment, loop=False)
     sc.traffic_stop()
+    sc.end_script_segment()
+
+    # Narrow every entry to one port p of the form 4n+2, then to its complement
+    # Between the two steps, ports p-1, p and p+1 hold each bit at 0 and at 1
+    # on both sides of each bound, which the wider ranges above do not.
+    single = {table: [4 * value + 2 for value in rng.sample(range(16384), count)]
+              for table, count in (("src", SRC_ENTRIES), ("dst", DST_ENTRIES))}
+    for phase in range(2):
+        result = []
+        for table, count, patterns in (("src", SRC_ENTRIES, pattern_src), ("dst", DST_ENTRIES, pattern_dst)):
+            for entry in range(count):
+                port = single[table][entry] ^ (0xFFFF if phase else 0)
+                sc.program_range(table, entry, port, port, patterns[(entry + phase) % 2])
+                for near in (port - 1, port, port + 1):
+                    src_port, dst_port = (near, 0) if table == "src" else (0, near)
+                    result.append(pack_tuple(rng.getrandbits(32), rng.getrandbits(32), src_port, dst_port,
+                                             rng.getrandbits(8)))
+        segment = sc.segment(result, [sc.model])
+        sc.traffic(segment, loop=False)
+        sc.traffic_stop()
+        sc.end_script_segment()
     sc.save()
 
 
@@ -1170,12 +1191,24 @@ def build_rule_fill():
     sc.poll()
     sc.end_script_segment()
 
-    # Check that each rule hits its own key, and the rules of instance 0 no key near it
+    # Fill the rest of instances 1 to 3 from the top down, one operand word at a time
+    # Each lower rule is loaded after the higher ones, so a decoder line that
+    # also selects a higher rule overwrites a column already in place.
+    for index in reversed(range(256)):
+        for instance in (1, 2, 3):
+            if (instance, index) in rules:
+                continue
+            last[instance] = redraw(last[instance], [index % 3])
+            rules[(instance, index)] = last[instance]
+            sc.insert(instance, index, key_of(last[instance]), ALL_KEY_BITS)
+    sc.poll()
+    sc.end_script_segment()
+
+    # Check that each rule hits its own key, and that no rule hits a key near it
     tuples = []
     for (instance, index), fields in sorted(rules.items()):
         tuples.append(tuple_of(fields))
-        if instance == 0:
-            tuples += near_misses(index, fields)
+        tuples += near_misses(index, fields)
     checked = sc.segment(tuples, [sc.model])
     sc.traffic(checked, loop=False)
     sc.traffic_stop()
@@ -1196,16 +1229,29 @@ def build_rule_fill():
     tuples = [tuple_of(fields) for fields in old.values()]
     tuples += [tuple_of(rules[key]) for key in inserted]
     for instance, index in inserted:
-        if instance == 0:
-            tuples += near_misses(index, rules[(instance, index)])
+        tuples += near_misses(index, rules[(instance, index)])
     changed = sc.segment(tuples, [sc.model])
     sc.traffic(changed, loop=False)
     sc.traffic_stop()
     sc.end_script_segment()
 
+    # Delete rule 0xhh for each digit h in every instance
+    # A decoder line that is stuck on, or that decodes a wrong digit, also
+    # clears a column of some rule 0xhk or 0xkh that stays loaded, and that
+    # rule then misses its own key.
+    keys = list(old.values()) + [rules[key] for key in inserted]
+    for high in range(16):
+        for instance in range(INSTANCES):
+            sc.delete(instance, 17 * high)
+            rules.pop((instance, 17 * high), None)
+    sc.poll()
+    emptied = sc.segment([tuple_of(fields) for fields in keys], [sc.model])
+    sc.traffic(emptied, loop=False)
+    sc.traffic_stop()
+    sc.end_script_segment()
+
     # Clear every instance, after which no key hits
     sc.clear_all()
-    keys = list(old.values()) + [rules[key] for key in inserted]
     cleared = sc.segment([tuple_of(fields) for fields in keys], [sc.model])
     sc.traffic(cleared, loop=False)
     sc.traffic_stop()
