@@ -37,6 +37,11 @@ settings = flow/common.mk flow/sources.mk flow/$(1)/config.mk
 floorplan_scripts = flow/lib/scan_replace.tcl flow/$(1)/outline.tcl \
   $(wildcard $(addprefix flow/$(1)/,macros.tcl reserve.tcl fixed_cells.tcl)) flow/$(1)/pdn.tcl
 place_scripts = flow/$(1)/pins.tcl flow/lib/scan_stitch.tcl flow/lib/repair_place.tcl flow/lib/connect_supplies.tcl
+grt_scripts = flow/lib/global_route_layers.tcl $(grt_scripts_$(1))
+grt_scripts_acl_match = flow/lib/global_route_kept.tcl
+
+# Global route of a level whose router reads overflow over its SRAMs
+grt_command_acl_match = $(call orfs,acl_match) do-tcl TCL_SCRIPT=$(CURDIR)/flow/lib/global_route_kept.tcl TCL_LOG=5_1_grt
 cts_scripts = flow/lib/clock_wire.tcl flow/lib/post_cts.tcl flow/lib/ram_clock_pre.tcl flow/lib/ram_clock_post.tcl
 results = build/$(1)/results/asap7/$(1)/base
 
@@ -95,8 +100,8 @@ cts-%: place-%
 
 # Global route, with timing repair on its parasitics and antenna repair
 grt-%: cts-%
-	$(call stage,$*,grt) "build/$*/cts.stamp $(call settings,$*) flow/lib/global_route_layers.tcl" \
-	  $(call orfs,$*) do-5_1_grt
+	$(call stage,$*,grt) "build/$*/cts.stamp $(call settings,$*) $(call grt_scripts,$*)" \
+	  $(or $(grt_command_$*),$(call orfs,$*) do-5_1_grt)
 
 # Detailed route and filler cells
 route-%: grt-%
@@ -219,9 +224,11 @@ scan-flush-spoiled: check-floorplan-spoiled
 
 # Sign-off
 # Each level is run whole, the partitions before the top, whose configuration
-# reads their GDS, LEF and views.
+# reads their GDS, LEF and views. SIGNOFF_ARGS=--record renews the figures in
+# runs/signoff.csv after a change that moves them.
+SIGNOFF_ARGS ?=
 signoff-%: final-%
-	signoff run signoff/$*.toml -j 4 --out build/signoff/$*
+	signoff run signoff/$*.toml -j 4 --out build/signoff/$* $(SIGNOFF_ARGS)
 
 signoff-$(TOP): $(addprefix abstract-,$(PARTITIONS)) $(addprefix signoff-,$(PARTITIONS))
 

@@ -44,5 +44,11 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.0 M6 0.15
 # With M5 halved over the SRAMs, global routing still reads about 6,000
 # overflow after ten rounds, most of it over the SRAMs where the detailed
 # router has twice the tracks, so the guides are kept and detailed routing
-# decides.
+# decides. The stage runs flow/lib/global_route_kept.tcl (see the Makefile).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Detailed routing
+# The first pass stops after the router's rounds 0 and 1 and leaves antennas
+# to sign-off, since the encoder's rounds took close to an hour each.
+export DETAILED_ROUTE_END_ITERATION = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

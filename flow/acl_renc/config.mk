@@ -16,11 +16,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 800
 # Floorplan
 # The outline is derived from the synthesized cell area, with scan flops and
 # the growth that placement adds, at this utilization. Placement added 8% to
-# the cell area with scan. The aspect ratio is height over width, and makes the
-# block about 170 um wide, so that the top's request wires are short.
-export UTILIZATION = 0.58
+# the cell area with scan. The aspect ratio is height over width. A strip 28 um
+# tall loaded the horizontal layers (M2 71%, M4 62%, M5 14% after global
+# route) and left the detailed router over 10,000 violations after a pass, so
+# the block is about 110 by 43 um, two points under the 58% start.
+export UTILIZATION = 0.56
 export PLACE_GROWTH = 1.08
-export ASPECT_RATIO = 0.14
+export ASPECT_RATIO = 0.35
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
@@ -34,3 +36,9 @@ export PLACE_DENSITY = 0.64
 # most of them end-of-line keep-outs on M2 at the cells' pins, and took an
 # hour a pass.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# Detailed routing
+# The first pass stops after the router's first round (round 0) and leaves
+# antennas to sign-off, since a round takes close to an hour on seven threads.
+export DETAILED_ROUTE_END_ITERATION = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

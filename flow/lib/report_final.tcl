@@ -15,13 +15,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set results [dict create]
 
-# Count cells and their area, without fill and taps
+# Count cells and their area, without macros, fill and taps
 set cell_area 0.0
+set macro_area 0.0
 set cells 0
 set slvt 0
 set buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
+    continue
+  }
   if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
     continue
   }
@@ -40,7 +45,7 @@ dict set results "cells without fill and taps" $cells
 dict set results "clock, hold and repair buffers" $buffers
 dict set results "SLVT share of cells" [format %.3f [expr { double($slvt) / $cells }]]
 dict set results "standard-cell area (um2)" [format %.1f $cell_area]
-dict set results "utilization" [format %.3f [expr { $cell_area / $core_area }]]
+dict set results "utilization, core less macros" [format %.3f [expr { $cell_area / ($core_area - $macro_area) }]]
 
 # Time every corner
 foreach corner $::env(CORNERS) {
@@ -51,10 +56,11 @@ foreach corner $::env(CORNERS) {
   dict set results "hold TNS, $corner (ps)" [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]
 }
 
-# Count slew, capacitance and fanout violations
+# Count slew and capacitance violations
+# The fanout count crashes OpenSTA on the routed match partition (in
+# CheckFanouts::check), so fanout is left to the sign-off electrical check.
 dict set results "max slew violations" [sta::max_slew_violation_count]
 dict set results "max capacitance violations" [sta::max_capacitance_violation_count]
-dict set results "max fanout violations" [sta::max_fanout_violation_count]
 
 set report [open $::env(REPORTS_DIR)/final_summary.txt w]
 dict for {name value} $results {
@@ -72,3 +78,6 @@ foreach corner $::env(CORNERS) {
 }
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Picture of the routed block
+gui::show "source $::env(FLOW_LIB)/final_image.tcl" false

@@ -1,0 +1,63 @@
+# Global route with the guides kept over the SRAMs
+
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_LIB)/global_route_layers.tcl
+
+# Route and keep the guides despite overflow
+# The router halves M5 over the SRAMs and reads overflow there that the
+# detailed router, with the whole M5 over them, does not see. The flow's own
+# stage refuses congestion in its incremental routes, so the stage is run here
+# with every route allowed to end congested.
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Widen the legalizer's window
+# Repair buffers a long net at its midpoint, which can fall over an SRAM with
+# the nearest row up to 24 um away, beyond the default reach of 100 rows.
+set displacement {60 60}
+
+# Fix slew, capacitance and fanout
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Fix setup
+# Hold was repaired on the clock tree. Repair here found 1,256 hold misses,
+# nearly all on scan enable pins, which sign-off holds constant in each mode,
+# and took 27 minutes.
+estimate_parasitics -global_routing
+repair_timing_helper -setup
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Check placement and antennas
+# The platform has no antenna diode, so antennas are left to the detailed
+# router's layer changes.
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# Write the guides and the database
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+
+# Report timing on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
