@@ -15,13 +15,26 @@ estimate_parasitics -placement
 # The tree builder fills its leaf buffers by count, and on a wide block a
 # leaf can reach registers 70 um away, whose clock slew then comes within a
 # picosecond of the 60 ps limit at the typical corner. A leaf whose output
-# arrives within 10 ps of the old one keeps the register's latency.
+# arrives within 10 ps of the old one keeps the register's latency. The leaf
+# must hang below the same clock gate, or the register would load in cycles
+# that its own gate blocks.
+proc clock_root { inst } {
+  while { [string match clkbuf_* [$inst getName]] } {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      return [[[$inst findITerm A] getNet] getName]
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
   if { [string match clkbuf_* [$inst getName]] } {
     set output [$inst findITerm Y]
-    lappend leaves [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+    lappend leaves [list $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise] [clock_root $inst]]
   }
 }
 set moved 0
@@ -42,9 +55,10 @@ foreach pin [all_registers -clock_pins] {
   lassign [$driver getAvgXY] found driver_x driver_y
   set best $driver
   set best_distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+  set root [clock_root [$driver getInst]]
   foreach leaf $leaves {
-    lassign $leaf output leaf_arrival
-    if { abs($leaf_arrival - $arrival) > 10 } {
+    lassign $leaf output leaf_arrival leaf_root
+    if { abs($leaf_arrival - $arrival) > 10 || $leaf_root != $root } {
       continue
     }
     lassign [$output getAvgXY] found leaf_x leaf_y
