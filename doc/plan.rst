@@ -162,6 +162,11 @@ Late change
 
 A 256-bit rule-valid mask is expected after sign-off as an ECO on the match partition. It adds 256 flip-flops, set and cleared by two of the reserved opcodes, and a 256-bit AND between the match vector and the priority encoder. The frozen design therefore keeps at least 60 ps of setup slack from the match vector into the priority encoder, and at least 350 um2 free in the middle strip next to the encoder. The opcode already reaches every instance and the top passes it through unchanged, so the top's RTL is not touched.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands after the per-slice rule copies (commit b9fdfdc). The clock-tree and route runs up to the freeze asked for no RTL change, and the testbench reaches 100% of lines and branches at every level. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason. CI runs coverage with the bench and mutants on every change. The late change is taken as an ECO on the frozen design and does not change its RTL.
+
 Size
 ----
 
@@ -209,12 +214,12 @@ The sixteen SRAMs (33.25 by 46.8 um) stand in four columns of four. Columns 0 an
 
 The outline follows from the synthesized cell area at 52% utilization, with each channel at least 11 um wide. At 52% with the first RTL the channels came out 8.4 um wide and detailed placement failed (run match-1). Each slice now has its own rule decoder beside its write register (run match-4), and the outline comes to 156.7 by 205.2 um with 11.8 um channels. The AND of the sixteen read words is built as a tree along this floorplan: facing pairs, half channels, channels, then the two channels in the strip. Pins are on the south edge, facing the top's channel, with the clock in the middle.
 
-Each facing pair must carry its 512 read words from the read pins up to the write pins 19.5 um higher, through the channel or over the SRAMs on M5, and the rows beside the strip also carry the half words of the outer rows. Global routing halves M5 over the SRAMs (run match-5), so the partition's global route keeps M5 at full capacity.
+Each facing pair must carry its 512 read words from the read pins up to the write pins 19.5 um higher, through the channel or over the SRAMs on M5, and the rows beside the strip also carry the half words of the outer rows. Global routing halves M5 over the SRAMs (run match-5), so the partition's global route keeps M5 at full capacity. It still reads about 6,000 overflow there, which the detailed router, with the whole of M5 over the SRAMs, does not see, so the partition's global route keeps its guides with that overflow (run match-10).
 
 Range encoder
 ~~~~~~~~~~~~~
 
-The encoder is a strip 165.9 by 28.1 um at 57.6% after placement (run renc-2). The request enters on its west edge and its request register sits against that edge, the key leaves its east edge towards the match column, and the configuration port faces the top's bridge.
+The encoder is 110.6 by 43.2 um, derived at an aspect ratio of 0.35 and 56% utilization (run renc-4). A strip 165.9 by 28.1 um (run renc-2) loaded the horizontal layers to 71% on M2 and 62% on M4 in global routing with M5 at 14%, and the squarer block brings them to 66% and 54% with 7% less wire. The request enters on its west edge and its request register sits against that edge, the key leaves its east edge towards the match column, and the configuration port faces the top's bridge.
 
 Top
 ~~~

@@ -186,3 +186,23 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - -
      - -
      - ``match-6.rst``
+   * - renc-4
+     - 05f2f35 (and a9f033c, which moved no encoder register)
+     - GDS, first detailed round only
+     - -23.2, extracted
+     - -58.0
+     - +7.8 at FF, extracted
+     - 0
+     - 11,304 router violations
+     - 2,585 without taps
+     - ``renc-4.rst``
+   * - match-10
+     - 05f2f35
+     - GDS, two detailed rounds, sign-off run whole
+     - -61.6 (sign-off, SS)
+     - -8,136.9 (flow SDC)
+     - -33.5 at FF (sign-off)
+     - 5,989
+     - 16,757 router violations
+     - 4,005 without taps
+     - ``match-10.rst``

@@ -4,25 +4,25 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Placed top level, run top-2](runs/bosna_acl_place.png)
 
-The design is not signed off. Every level has been placed, scan chains are stitched in the flow, and the match partition has its clock tree with the SRAM clocks ahead of their write registers (runs match-6 and match-9) and a global route with 5,928 overflow (run match-7). Routing, GDS and the sign-off runs are still to come at most levels. `signoff/pending` lists what is open.
+The design is not signed off. Both partitions now have a first routed database and GDS with the detailed router stopped early, and the match partition has been through the sign-off command whole (runs match-10 and renc-4). Neither layout is clean yet: about 16,800 router violations remain in the match partition and 11,300 in the encoder, and the top has not been rebuilt on the routed partitions. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | `acl_match` after the tree, estimated parasitics: -28.3 ps on a port input behind a hold cell (+35.3 ps placed); placed with ideal clocks: +39.0 ps (`acl_renc`), +7.0 ps (top) | match-9 (654aecc), renc-2 and top-2 (99cb1df) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted: -61.6 ps (`acl_match`, sign-off), -23.2 ps (`acl_renc`, flow report); top placed with ideal clocks: +7.0 ps | match-10 and renc-4 (05f2f35), top-2 (99cb1df) |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, `make ci` at 99cb1df |
 | Latency | at most 13 cycles | 11 | bench `latency`, `make ci` at 99cb1df |
 | Match utilization at first placement | 52% | 52.0% before placement, 53.5% after | match-6 (534b701) |
-| Encoder utilization at first placement | 58% | 57.6% | renc-2 (99cb1df) |
+| Encoder utilization at first placement | 58% | 52.3% placed, 55.9% routed (outside the 3-point window at placement) | renc-4 (05f2f35) |
 | Top outline | 4:3 | 561.6 x 421.2 um | top-2 (99cb1df) |
 | Channels between partitions | at most 12 um | 10.8 um | top-2 (99cb1df) |
 | SLVT share | at most 25% of cells | 0% (`acl_match`), 0% (`acl_renc`), 0.1% (top) | match-6 (534b701), renc-2 and top-2 (99cb1df) |
-| Match routing in M1 to M6 | routes | global route overflow 5,928 after the tree (154,437 in match-3) | match-7 (6a345f7) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 27 and 20, match 29 and 19, renc 28 and 20 | `make ci` at 6a345f7 |
+| Match routing in M1 to M6 | routes | global route overflow 5,989, kept; 16,757 violations after two detailed rounds | match-10 (05f2f35) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
 | Static IR drop | 3% per rail (2% top grid, 1% partitions) | top grid estimate 1.22% on VSS at the encoder, assumed powers, floorplan only; sign-off IR not run | top-3 (e91e3e6) |
-| Hold at FF | met | match partition after the tree: +9.4 ps, estimated parasitics | match-9 (654aecc) |
+| Hold at FF | met | routed, extracted: -33.5 ps (`acl_match`, sign-off), +7.8 ps (`acl_renc`, flow report) | match-10 and renc-4 (05f2f35) |
 
 Results are at placement with ideal clocks unless the table says otherwise. The run names refer to `runs/runs.rst`.
 
@@ -33,7 +33,7 @@ The range tables are 64 entries deep (`RANGE_DEPTH`, 24 source and 40 destinatio
 | Level | Cells after synthesis | Cells after placement, without taps and ties | Outline (um) | Run |
 |---|---|---|---|---|
 | `acl_match` | 29,149 and 16 SRAMs | 29,097 | 156.7 x 205.2 | match-6 (534b701) |
-| `acl_renc` | 13,585 | 13,483 | 165.9 x 28.1 | renc-2 |
+| `acl_renc` | 13,585 | 13,458 | 110.6 x 43.2 | renc-4 |
 | `bosna_acl` | 2,459 and the action SRAM | 3,281 | 561.6 x 421.2 | top-2 |
 
 ## Tools
