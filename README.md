@@ -6,6 +6,8 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 The design is not signed off. Both partitions now have a first routed database and GDS with the detailed router stopped early, and the match partition has been through the sign-off command whole (runs match-10 and renc-4). Neither layout is clean yet: about 16,800 router violations remain in the match partition and 11,300 in the encoder, and the top has not been rebuilt on the routed partitions. `signoff/pending` lists every open item with its figure.
 
+The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change.
+
 ## Targets and results
 
 | Target | Specification | Result | Run |
@@ -47,6 +49,7 @@ The project needs the machine's EDA tools on `PATH`: OpenROAD and the OpenROAD f
 | `make ci` | The test command: lock, design, bench, mutants and coverage at every level, the four-state reset check, the match partition through placement with its floorplan, chain and scan flush checks and their spoiled inputs, and the early sign-off of every level |
 | `make signoff` | Every level from a clean checkout to GDS, the sign-off run of each, flat timing, the targets script, the scan flush of every level and the four-state check |
 | `make final-LEVEL` | One level to GDS (also `cts-`, `grt-`, `route-`) |
+| `make signoff-LEVEL` | The sign-off run of one level into `build/signoff/LEVEL`; add `SIGNOFF_ARGS=--record` to renew its figures in `runs/signoff.csv`, which the command writes |
 | `make place` | Every level through placement: partitions, their views, then the top |
 | `make place-acl_match` | One level through placement (also `synth-`, `floorplan-`) |
 | `python3 tests/cases/gen_vectors.py` | Writes the bench's vector files from the reference model |
