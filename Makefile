@@ -42,7 +42,8 @@ grt_scripts_acl_match = flow/lib/global_route_kept.tcl
 
 # Global route of a level whose router reads overflow over its SRAMs
 grt_command_acl_match = $(call orfs,acl_match) do-tcl TCL_SCRIPT=$(CURDIR)/flow/lib/global_route_kept.tcl TCL_LOG=5_1_grt
-cts_scripts = flow/lib/clock_wire.tcl flow/lib/post_cts.tcl flow/lib/ram_clock_pre.tcl flow/lib/ram_clock_post.tcl
+cts_scripts = flow/lib/clock_wire.tcl flow/lib/post_cts.tcl flow/lib/ram_clock_pre.tcl flow/lib/ram_clock_post.tcl \
+  $(wildcard flow/$(1)/clock_pre.tcl flow/$(1)/clock_post.tcl)
 results = build/$(1)/results/asap7/$(1)/base
 
 # Partition views for the top
@@ -94,7 +95,7 @@ place-%: floorplan-%
 
 # Clock tree and timing repair on it, then the tree's report at each corner
 cts-%: place-%
-	$(call stage,$*,cts) "build/$*/place.stamp $(call sdc,$*) $(call settings,$*) $(cts_scripts)" \
+	$(call stage,$*,cts) "build/$*/place.stamp $(call sdc,$*) $(call settings,$*) $(call cts_scripts,$*)" \
 	  $(call orfs,$*) do-cts
 	$(call orfs,$*) do-tcl-corners TCL_SCRIPT=$(CURDIR)/flow/lib/report_clock.tcl
 

@@ -18,9 +18,12 @@ export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/blackboxes.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # Partition views and the action SRAM
-# The partitions are hard blocks, read from the views of their placed
-# databases, one Liberty file a corner.
+# The partitions are hard blocks, read from their abstract and their timing
+# views, one Liberty file a corner. A scratch build of the top can read a
+# copy of the views from another folder laid out as build/ is, so that a
+# partition written again during the run does not change the top's timing.
 PARTITION_VIEWS ?= 1
+PARTITION_BUILD ?= $(PROJECT_ROOT)/build
 export ACTION_RAM = fakeram_256x128
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(ACTION_RAM).lef
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/$(ACTION_RAM).lib
@@ -28,11 +31,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
   $(PLATFORM_DIR)/lib/NLDM/$(SLICE_RAM).lib $(PLATFORM_DIR)/lib/NLDM/$(ACTION_RAM).lib
 ifeq ($(PARTITION_VIEWS),1)
 export ADDITIONAL_LEFS += $(foreach level,acl_match acl_renc, \
-  $(PROJECT_ROOT)/build/$(level)/results/asap7/$(level)/base/$(level).lef)
+  $(PARTITION_BUILD)/$(level)/results/asap7/$(level)/base/$(level).lef)
 export ADDITIONAL_LIBS += $(foreach level,acl_match acl_renc, \
-  $(PROJECT_ROOT)/build/$(level)/views/$(level)_slow.lib)
+  $(PARTITION_BUILD)/$(level)/views/$(level)_slow.lib)
 export FAST_LIB_FILES += $(foreach level,acl_match acl_renc, \
-  $(PROJECT_ROOT)/build/$(level)/views/$(level)_fast.lib)
+  $(PARTITION_BUILD)/$(level)/views/$(level)_fast.lib)
+export ADDITIONAL_GDS += $(foreach level,acl_match acl_renc, \
+  $(PARTITION_BUILD)/$(level)/results/asap7/$(level)/base/6_final.gds)
 endif
 
 # Floorplan
@@ -52,6 +57,28 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # ended on its first snapshot, so the top is placed for wire length and timing.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+# The tree builder builds the tree of the top's own registers alone. The
+# partitions' clock pins come off the net before it runs and go on a trunk of
+# their own after it. The register tree is then delayed until it meets the
+# match pins' arrival plus the latency inside a match partition, which the
+# partition's Liberty view gives as the clock tree path of its clock pin, and
+# the encoder is delayed until it meets the registers' mean.
+# The action SRAM's clock pin comes off the tree too and goes back on it
+# 20 ps at FF ahead of its earliest write register. Its typical-only view
+# keeps 50 ps of hold at FF, and with equal clocks the word register misses
+# that on the write data by 7 ps. The offset is half the partitions' because
+# the merged address has only about 14 ps of setup slack at SS, and it pays
+# for the offset there.
+# The tree's nets get no wider spacing, as in the match partition.
+export RAM_MASTERS = $(ACTION_RAM)
+export RAM_CLOCK = clk
+export RAM_CLOCK_OFFSET = 20
+export RAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -buf_list $(CTS_BUF_LIST)
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -56,5 +56,7 @@ set_io_pin_constraint -region [span top 0 [expr { $match_west / 2 }]] -group -or
     [bus prdata 0 31] pready pslverr]
 
 # Put scan on the north edge, east of the APB, over the west strip
-set_io_pin_constraint -region [span top [expr { $match_west / 2 }] $match_west] \
+# The span stops 2 um short of the match column. Pins placed against the
+# partition's corner left their routes within the spacing of its obstruction.
+set_io_pin_constraint -region [span top [expr { $match_west / 2 }] [expr { $match_west - 2.0 }]] \
   -pin_names [concat scan_en [bus scan_in 0 39] [bus scan_out 0 39]]
