@@ -206,3 +206,23 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 16,757 router violations
      - 4,005 without taps
      - ``match-10.rst``
+   * - match-11
+     - a9f033c
+     - GDS, two detailed rounds, sign-off run whole
+     - -82.8 (sign-off, SS)
+     - -37,381.4 (flow SDC)
+     - -43.6 at FF (sign-off)
+     - 6,107
+     - 16,433 router violations
+     - 4,022 without taps
+     - ``match-11.rst``
+   * - top-4
+     - 1ec8afc and the top's clock scripts, interim partition views
+     - GDS (partitions empty), scratch build
+     - -53.4, extracted, estimate
+     - -92.6
+     - -10.7 at FF, estimate
+     - 0
+     - 0 router violations
+     - 586
+     - ``top-4.rst``

@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Placed top level, run top-2](runs/bosna_acl_place.png)
 
-The design is not signed off. Both partitions now have a first routed database and GDS with the detailed router stopped early, and the match partition has been through the sign-off command whole (runs match-10 and renc-4). Neither layout is clean yet: about 16,800 router violations remain in the match partition and 11,300 in the encoder, and the top has not been rebuilt on the routed partitions. `signoff/pending` lists every open item with its figure.
+The design is not signed off. Both partitions now have a first routed database and GDS with the detailed router stopped early, and each has been through the sign-off command whole (runs match-11 and renc-4). Neither layout is clean yet: about 16,400 router violations remain in the match partition and 11,300 in the encoder. The top has been routed only in a trial on interim partition views (run top-4), and has no sign-off run yet. `signoff/pending` lists every open item with its figure.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change.
 
@@ -12,7 +12,7 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted: -61.6 ps (`acl_match`, sign-off), -23.2 ps (`acl_renc`, flow report); top placed with ideal clocks: +7.0 ps | match-10 and renc-4 (05f2f35), top-2 (99cb1df) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -82.8 ps (`acl_match`), -23.2 ps (`acl_renc`); top trial on interim views: -53.4 ps, estimate | match-11 (a9f033c), renc-4 (05f2f35), top-4 |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, `make ci` at 99cb1df |
 | Latency | at most 13 cycles | 11 | bench `latency`, `make ci` at 99cb1df |
 | Match utilization at first placement | 52% | 52.0% before placement, 53.5% after | match-6 (534b701) |
@@ -20,11 +20,11 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 | Top outline | 4:3 | 561.6 x 421.2 um | top-2 (99cb1df) |
 | Channels between partitions | at most 12 um | 10.8 um | top-2 (99cb1df) |
 | SLVT share | at most 25% of cells | 0% (`acl_match`), 0% (`acl_renc`), 0.1% (top) | match-6 (534b701), renc-2 and top-2 (99cb1df) |
-| Match routing in M1 to M6 | routes | global route overflow 5,989, kept; 16,757 violations after two detailed rounds | match-10 (05f2f35) |
+| Match routing in M1 to M6 | routes | global route overflow 6,107, kept; 16,433 violations after two detailed rounds | match-11 (a9f033c) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | top grid estimate 1.22% on VSS at the encoder, assumed powers, floorplan only; sign-off IR not run | top-3 (e91e3e6) |
-| Hold at FF | met | routed, extracted: -33.5 ps (`acl_match`, sign-off), +7.8 ps (`acl_renc`, flow report) | match-10 and renc-4 (05f2f35) |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 1.009% VDD (`acl_match`, 58.7 mW), 0.30% VSS (`acl_renc`, 3.4 mW); top grid estimate 1.22% (top-3), 0.40% in the trial of top-4; SRAM power from the typical view, so estimates | match-11, renc-4, top-3, top-4 |
+| Hold at FF | met | routed, extracted, sign-off: -43.6 ps (`acl_match`), +7.6 ps (`acl_renc`) | match-11 (a9f033c), renc-4 (05f2f35) |
 
 Results are at placement with ideal clocks unless the table says otherwise. The run names refer to `runs/runs.rst`.
 
