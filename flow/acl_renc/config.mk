@@ -15,13 +15,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # Floorplan
 # The outline is derived from the synthesized cell area, with scan flops and
-# the growth that placement adds, at this utilization. Placement added 8% to
-# the cell area with scan. The aspect ratio is height over width. A strip 28 um
+# the growth that placement adds, at this utilization. Placement added 1% to
+# the cell area with scan in the first routed run, against the 8% first
+# allowed, which left it at 52% instead of 56%. The aspect ratio is height over width. A strip 28 um
 # tall loaded the horizontal layers (M2 71%, M4 62%, M5 14% after global
 # route) and left the detailed router over 10,000 violations after a pass, so
 # the block is about 110 by 43 um, two points under the 58% start.
 export UTILIZATION = 0.56
-export PLACE_GROWTH = 1.08
+export PLACE_GROWTH = 1.01
 export ASPECT_RATIO = 0.35
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl

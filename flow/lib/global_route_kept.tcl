@@ -27,7 +27,11 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 set displacement {60 60}
 
 # Fix slew, capacitance and fanout
+# Slew is repaired to 80% of the limit, because the routed scan enable tree
+# came out at 357.6 ps on the clock gates' test-enable pins in run match-11,
+# against 320 ps.
 estimate_parasitics -global_routing
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $displacement

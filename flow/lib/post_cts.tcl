@@ -11,6 +11,52 @@ if { [catch { read_sdc $::env(LEVEL_SDC_FILE) } message] } {
 }
 estimate_parasitics -placement
 
+# Buffer the scan ports that meet a flip-flop directly
+# The flow buffers the ports before global placement, while the chain ports
+# are still free, so a chain's first and last flip-flops sat on the ports
+# themselves in runs renc-4 and match-11.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { ![regexp {^scan_(in|out)\[} [$bterm getName]] || $net == "NULL" } {
+    continue
+  }
+  set flop_pins 0
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] findITerm CLK] != "NULL" } {
+      incr flop_pins
+    }
+  }
+  if { $flop_pins == 0 } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { min(max([$box xCenter], [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }]
+  set y [expr { min(max([$box yCenter], [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
+  set name "[regsub -all {[][]} [$bterm getName] _]buffer"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner_net [odb::dbNet_create $block ${name}_net]
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner_net
+  incr buffered
+}
+puts "Scan: $buffered scan ports buffered"
+estimate_parasitics -placement
+
 # Move far registers to a nearer leaf buffer of the same depth
 # The tree builder fills its leaf buffers by count, and on a wide block a
 # leaf can reach registers 70 um away, whose clock slew then comes within a
@@ -29,7 +75,6 @@ proc clock_root { inst } {
   return [$inst getName]
 }
 
-set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
   if { [string match clkbuf_* [$inst getName]] } {
@@ -76,6 +121,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "Clock: $moved registers moved to a nearer leaf buffer"
 estimate_parasitics -placement
+
 
 # Count hold misses by the pin they end on, before repair
 set misses [dict create]

@@ -170,6 +170,12 @@ foreach entry $rams {
 # Delay the SRAMs that come too early
 # A tree level is about 30 ps, so an SRAM may land well ahead of its target.
 # Each round puts one more buffer in front of those more than 15 ps early.
+# The delay buffers are the smallest of the kind and stand a few rows apart,
+# because in run match-11 the worst IR drop of the partition sat on stacked
+# delay buffers beside an SRAM clock pin. Their nets are named apart from the
+# buffers, or the parasitics reader takes the net's nodes for pins.
+set delay_master [[ord::get_db] findMaster [regsub {x[0-9]+f?_} $::env(RAM_CLOCK_BUFFER) {x2_}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 estimate_parasitics -placement
 for { set round 1 } { $round <= 2 } { incr round } {
   set delayed 0
@@ -181,11 +187,12 @@ for { set round 1 } { $round <= 2 } { incr round } {
     }
     set input [$buffer findITerm A]
     set source [$input getNet]
-    set stage [odb::dbInst_create $block $buffer_master ram_clock_delay_${round}_$count]
-    set location [$buffer getLocation]
-    $stage setLocation [lindex $location 0] [lindex $location 1]
+    set stage [odb::dbInst_create $block $delay_master ram_clock_delay_${round}_$count]
+    lassign [$buffer getLocation] x y
+    set step [expr { $y > [[$block getCoreArea] yCenter] ? -4 * $row_height : 4 * $row_height }]
+    $stage setLocation $x [expr { $y + $round * $step }]
     $stage setPlacementStatus PLACED
-    set stage_net [odb::dbNet_create $block ram_clock_delay_${round}_$count]
+    set stage_net [odb::dbNet_create $block ram_clock_delay_${round}_${count}_net]
     $stage_net setSigType CLOCK
     $input disconnect
     [$stage findITerm A] connect $source

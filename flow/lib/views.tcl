@@ -45,3 +45,17 @@ set_clock_latency -source 0 [all_clocks]
 set lib_file ${view_base}_$view_corner.lib
 puts "Views: $view_corner timing model to $lib_file"
 write_timing_model -scene $view_corner $lib_file
+
+# Give the pins the standard cells' slew limit
+# The timing model carries none, and the top's repair left the key broadcast
+# at up to 717 ps of slew on the partitions' inputs in run top-4. The cells'
+# limit is 320 ps at every corner.
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+if { ![regsub {(^|\n)(library \([^)]*\) \{\n)} $text "\\1\\2  default_max_transition : 320 ;\n" text] } {
+  utl::error FLW 921 "No library group in $lib_file"
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
