@@ -30,6 +30,10 @@ run_tcl = $(call orfs,$(1)) do-tcl TCL_SCRIPT=$(CURDIR)/flow/lib/$(2)
 
 stage = flow/lib/stage.sh build/$(1)/$(2).stamp
 
+# Run a stage's report or check again only after the stage itself has run
+after_stage = if [ ! build/$(1)/$(2).$(3).done -nt build/$(1)/$(2).stamp ]; then \
+  $(4) && touch build/$(1)/$(2).$(3).done; fi
+
 # Stage inputs
 # Macro placement, keep-outs and fixed cells are optional hooks of a level.
 sdc = $(or $(SDC_FILE),$(wildcard constraints/$(1).*.sdc))
@@ -43,6 +47,7 @@ grt_scripts_acl_match = flow/lib/global_route_kept.tcl
 # Global route of a level whose router reads overflow over its SRAMs
 grt_command_acl_match = $(call orfs,acl_match) do-tcl TCL_SCRIPT=$(CURDIR)/flow/lib/global_route_kept.tcl TCL_LOG=5_1_grt
 cts_scripts = flow/lib/clock_wire.tcl flow/lib/post_cts.tcl flow/lib/ram_clock_pre.tcl flow/lib/ram_clock_post.tcl \
+  flow/lib/clock_groups.tcl \
   $(wildcard flow/$(1)/clock_pre.tcl flow/$(1)/clock_post.tcl)
 results = build/$(1)/results/asap7/$(1)/base
 
@@ -90,14 +95,14 @@ floorplan-%: synth-%
 place-%: floorplan-%
 	$(call stage,$*,place) "build/$*/floorplan.stamp $(call settings,$*) $(call place_scripts,$*)" \
 	  $(call orfs,$*) do-place
-	$(call run_tcl,$*,report_place.tcl)
-	$(call run_tcl,$*,check_place.tcl)
+	$(call after_stage,$*,place,report,$(call run_tcl,$*,report_place.tcl))
+	$(call after_stage,$*,place,check,$(call run_tcl,$*,check_place.tcl))
 
 # Clock tree and timing repair on it, then the tree's report at each corner
 cts-%: place-%
 	$(call stage,$*,cts) "build/$*/place.stamp $(call sdc,$*) $(call settings,$*) $(call cts_scripts,$*)" \
 	  $(call orfs,$*) do-cts
-	$(call orfs,$*) do-tcl-corners TCL_SCRIPT=$(CURDIR)/flow/lib/report_clock.tcl
+	$(call after_stage,$*,cts,report,$(call orfs,$*) do-tcl-corners TCL_SCRIPT=$(CURDIR)/flow/lib/report_clock.tcl)
 
 # Global route, with timing repair on its parasitics and antenna repair
 grt-%: cts-%
@@ -113,7 +118,7 @@ route-%: grt-%
 final-%: route-%
 	$(call stage,$*,final) "build/$*/route.stamp $(call settings,$*) flow/lib/orfs.mk" \
 	  $(call orfs,$*) do-final-gds
-	$(call run_tcl,$*,report_final.tcl)
+	$(call after_stage,$*,final,report,$(call run_tcl,$*,report_final.tcl))
 
 # Timing and physical views of a routed partition, for the top and the hand-off
 # The flow's own abstract step loads all corners and keeps the port drivers,

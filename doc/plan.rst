@@ -115,6 +115,15 @@ Each domain has its own reset (``rst_n``, ``presetn``). The pin is sampled by a 
 
 Mode ``func`` runs both clocks at speed with ``scan_en`` low. Mode ``shift`` holds ``scan_en`` high and runs both clocks at 10 ns. Every flip-flop is on a chain, and a chain holds one clock domain and at most 700 flip-flops: 8 chains in each match instance, 6 in the encoder, enough for 80 table entries, and 2 in the top, one for each clock, 40 in all. Clock gates are ICG cells behind a wrapper, with the test enable on ``scan_en``. They gate the range-table entries, the write registers, the configuration registers and each pipeline stage on its valid bit.
 
+Register clock tree
+~~~~~~~~~~~~~~~~~~~
+
+In the match partition the tree builder puts the 27 clock gates on one tree and the 147 registers outside them on a tree of their own. It clusters sinks only on a tree of at least 200 sinks, so the second tree is a plain H-tree over the registers' bounding box. Its branch points fall on the SRAMs and are pushed to their edges, and one leaf stood 85 um from its registers at the south pins with 126 ps of clock slew (run match-12). The flow therefore regroups those registers after the tree: at most 16 a group within 30 um, each group under a buffer at its centre, fed from the tree net above the clock gates that brings it nearest the mean arrival of the gated registers, with a small delay buffer in front of any group or gated leaf that still comes early. The old leaves are then removed. On the placement of run match-13 this gives 73.6 ps of register skew at SS (90.6 ps before) and 48.4 ps of worst clock slew (126.4 ps), with estimated parasitics.
+
+The rails of a channel end at the SRAM edge, a few microns short of the first strap in the channel, and the worst IR drop of run match-12 lay on clock buffers standing there. Every cell that drives a clock net is therefore kept at least 3.5 um from an SRAM's side.
+
+The chain ports of each level are buffered once the tree stands, because the flow buffers its ports before global placement, while those ports are still free.
+
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
 

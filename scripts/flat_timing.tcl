@@ -136,15 +136,49 @@ read_parasitics
 set unannotated_limit [setting FLAT_UNANNOTATED 8]
 set annotation_file $reports/annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation_file
+
+# Count the listed drivers that have a load
+# A dummy clock load and an unread input drive no wire, so they have no
+# parasitics to carry and are counted apart.
+proc has_load { name } {
+  set pin [get_pins -quiet $name]
+  if { $pin ne "" } {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif { [get_ports -quiet $name] ne "" } {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "annotation report names $name, which is neither a pin nor a port"
+  }
+  if { $net eq "" } {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr { [llength $loads] + [llength $outputs] > 0 }]
+}
+
+set listed 0
 set unannotated 0
+set floating 0
 set handle [open $annotation_file]
 foreach line [split [read $handle] "\n"] {
   if { [regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count] } {
-    incr unannotated $count
+    incr listed $count
+  } elseif { [regexp {^\s+(\S+)$} $line -> name] } {
+    if { [has_load $name] } {
+      incr unannotated
+    } else {
+      incr floating
+    }
+  } elseif { [string trim $line] ne "" } {
+    fail "unparsed line in $annotation_file: $line"
   }
 }
 close $handle
-puts "flat_timing: $unannotated drivers without full parasitics, limit $unannotated_limit, listed in $annotation_file"
+if { $unannotated + $floating != $listed } {
+  fail "annotation report lists $listed drivers but names [expr { $unannotated + $floating }]"
+}
+puts "flat_timing: $unannotated drivers with loads but without full parasitics, limit $unannotated_limit, and $floating drivers without loads, listed in $annotation_file"
 
 # Report the worst paths of each check
 foreach {check delay} {setup max hold min} {

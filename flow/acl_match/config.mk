@@ -31,6 +31,15 @@ export RAM_CLOCK_OFFSET = 40
 export RAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_LIB)/ram_clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/ram_clock_post.tcl
+# The registers outside the clock gates are regrouped after the tree, up to
+# 16 a group within 30 um, each group fed from a tree net within 40 um, or
+# within 100 um where no nearer net brings it to the gated registers' mean.
+export CLOCK_GROUP_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_GROUP_SIZE = 16
+export CLOCK_GROUP_DIAMETER = 30
+export CLOCK_GROUP_REACH = 40
+export CLOCK_GROUP_WIDE_REACH = 100
+
 # The tree keeps the same number of levels across the clock gates, which
 # leaves the free-running port registers near the gated ones. Its nets get no
 # wider spacing: global routing dropped that rule one clock net at a time,

@@ -220,5 +220,47 @@ foreach entry $rams {
   }
 }
 
+# Regroup the free-running registers
+if { [env_var_exists_and_non_empty CLOCK_GROUP_SIZE] } {
+  source $::env(FLOW_LIB)/clock_groups.tcl
+}
+
+# Keep the clock buffers off the SRAM edges
+# The rails of a channel end at the SRAM edge, a few microns short of the
+# first strap, and in run match-12 the worst IR drop of the partition, 1.05%,
+# sat on clock buffers against that edge. A cell that drives a clock net
+# within 2.5 um of an SRAM's side moves out to 3.5 um.
+set near [expr { round(2.5 * $dbu) }]
+set clear [expr { round(3.5 * $dbu) }]
+set ram_boxes [lmap entry $::ram_clock_pins { [lindex $entry 0] getBBox }]
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL" } {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  if { [[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  foreach ram_box $ram_boxes {
+    if { [$box yMax] <= [$ram_box yMin] || [$box yMin] >= [$ram_box yMax] } {
+      continue
+    }
+    set right_gap [expr { [$box xMin] - [$ram_box xMax] }]
+    set left_gap [expr { [$ram_box xMin] - [$box xMax] }]
+    if { $right_gap >= 0 && $right_gap < $near } {
+      $inst setLocation [expr { [$ram_box xMax] + $clear }] $y
+      incr moved
+    } elseif { $left_gap >= 0 && $left_gap < $near } {
+      $inst setLocation [expr { [$ram_box xMin] - $clear - [$box getDX] }] $y
+      incr moved
+    }
+  }
+}
+puts "SRAM clock: $moved clock cells moved off the SRAM edges"
+estimate_parasitics -placement
+
 # Repair timing on the finished tree
 source $::env(FLOW_LIB)/post_cts.tcl
