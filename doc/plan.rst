@@ -124,6 +124,11 @@ The rails of a channel end at the SRAM edge, a few microns short of the first st
 
 The chain ports of each level are buffered once the tree stands, because the flow buffers its ports before global placement, while those ports are still free.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top builds its tree in two parts. The partitions' and the action SRAM's clock pins come off the clock net before the tree builder runs, so that it builds the tree of the top's own registers alone. A trunk of BUFx12 every 100 um then runs from the clock port round the north of the encoder and along the channel to one leaf in each match column. Each match partition's view gives its internal clock latency, and the register tree is delayed behind a chain fed from the trunk until its mean meets the match pins' arrival plus that latency. The encoder hangs at the end of that chain and is delayed until its internal clock comes 70 ps after the registers' mean on the estimate. In run top-5 the extracted encoder came 54 ps earlier against the mean than the estimate had it, and the request path from the west pins needs more of the budget at the top than the encoder's budget leaves it, so the encoder's key outputs give up the rest.
+
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
 
@@ -228,7 +233,7 @@ Each facing pair must carry its 512 read words from the read pins up to the writ
 Range encoder
 ~~~~~~~~~~~~~
 
-The encoder is 110.6 by 43.2 um, derived at an aspect ratio of 0.35 and 56% utilization (run renc-4). A strip 165.9 by 28.1 um (run renc-2) loaded the horizontal layers to 71% on M2 and 62% on M4 in global routing with M5 at 14%, and the squarer block brings them to 66% and 54% with 7% less wire. The request enters on its west edge and its request register sits against that edge, the key leaves its east edge towards the match column, and the configuration port faces the top's bridge.
+The encoder is 108.9 by 41.0 um, derived at an aspect ratio of 0.35 and 56% utilization with 1% of growth allowed for placement, and its first placement comes to 56.1% (run renc-5). With the 8% of growth first allowed it was 110.6 by 43.2 um and placed at 52.3%, outside the 3 points around the 58% start (run renc-4). A strip 165.9 by 28.1 um (run renc-2) loaded the horizontal layers to 71% on M2 and 62% on M4 in global routing with M5 at 14%, and the squarer block brings them to 66% and 54% with 7% less wire. The request enters on its west edge and its request register sits against that edge, the key leaves its east edge towards the match column, and the configuration port faces the top's bridge.
 
 Top
 ~~~

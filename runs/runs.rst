@@ -226,3 +226,53 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 0 router violations
      - 586
      - ``top-4.rst``
+   * - renc-5
+     - 89eec30
+     - GDS, one detailed round, sign-off run whole
+     - -30.6 (sign-off, SS)
+     - -109.8 (flow SDC)
+     - +8.4 at FF (sign-off)
+     - 0
+     - 11,600 router violations
+     - 2,588 without taps
+     - ``renc-5.rst``
+   * - match-12
+     - 89eec30
+     - GDS, two detailed rounds, sign-off run whole
+     - -51.8 (sign-off, SS)
+     - -18,804.6 (flow SDC)
+     - -56.2 at SS (sign-off)
+     - 6,087
+     - 16,927 router violations
+     - 4,025 without taps
+     - ``match-12.rst``
+   * - top-5
+     - 89eec30 and the fixes of its record, on match-12 and renc-5
+     - GDS, sign-off run whole
+     - -70.8 (sign-off, SS); flat -89.2
+     - -4,677.1 (flow SDC)
+     - -15.4 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 623
+     - ``top-5.rst``
+   * - match-13
+     - 26c2ca3
+     - GDS, two detailed rounds, sign-off run whole
+     - -89.9 (sign-off, SS)
+     - -59,241.4 (flow SDC)
+     - -36.1 at FF (sign-off)
+     - 6,062
+     - 18,648 router violations
+     - 4,058 without taps
+     - ``match-13.rst``
+   * - renc-6
+     - 26c2ca3 and 20 ps setup and slew margins
+     - GDS, three detailed rounds, sign-off run whole
+     - -29.8 (sign-off, SS)
+     - -72.6 (flow SDC)
+     - +8.0 at FF (sign-off)
+     - 0
+     - 2,441 router violations
+     - 2,601 without taps
+     - ``renc-6.rst``

@@ -32,6 +32,13 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.64
 
+# Repair with margins
+# After one detailed round, the routed block missed setup by 30.6 ps on the
+# configuration read-back and 320 ps of slew on six scan links, with no
+# margin in repair (run renc-5).
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+
 # Keep one site free on each side of a cell in legalization
 # Without it the detailed router left 10,565 violations after its first pass,
 # most of them end-of-line keep-outs on M2 at the cells' pins, and took an
@@ -39,7 +46,7 @@ export PLACE_DENSITY = 0.64
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Detailed routing
-# The first pass stops after the router's first round (round 0) and leaves
-# antennas to sign-off, since a round takes close to an hour on seven threads.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router stops after round 2 and leaves antennas to sign-off. Round 0
+# took 22 minutes on seven threads in run renc-5.
+export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

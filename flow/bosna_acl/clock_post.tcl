@@ -301,8 +301,13 @@ puts [format "Partition clock: registers behind %d buffers, mean %.1f ps at SS" 
 # The encoder then shares the registers' clock path as far as the chain goes.
 # It is delayed to the registers' mean rather than to the match target,
 # because its request inputs count their budget from that mean, and its key
-# outputs have slack to spare towards the match partitions.
-set renc_target [register_mean]
+# outputs have slack to spare towards the match partitions. The chain aims
+# 70 ps later than the mean. In run top-5 the extracted encoder pin came
+# 54 ps earlier against the mean than this estimate had it, and the request
+# path from the west pins to the encoder took 104 ps at the top, against the
+# 40 ps that the encoder's budget leaves it, so the request paths missed by
+# up to 71 ps. The key outputs give up the 16 ps beyond the correction.
+set renc_target [expr { [register_mean] + 70.0 }]
 set renc_pin [$renc findITerm clk]
 lassign [$renc_pin getAvgXY] found renc_pin_x renc_pin_y
 set renc_chain [list [add_buffer partition_clock_renc_0 \

@@ -58,6 +58,14 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repair with margins
+# Repeaters on the long top nets were spaced for 320 ps of slew on the
+# estimate, and 21 pins came to 330 to 514 ps once extracted (run top-5).
+# Hold at the request and tag registers missed by up to 15 ps at FF with the
+# common 10 ps margin.
+export SLEW_MARGIN = 30
+export HOLD_SLACK_MARGIN = 30
+
 # Clock tree
 # The tree builder builds the tree of the top's own registers alone. The
 # partitions' clock pins come off the net before it runs and go on a trunk of
