@@ -64,7 +64,7 @@ The sign-off command does not trace scan chains, time the hierarchy flat or meas
      - A top with ``req_tuple[0]`` on the south edge and a bench log with 12 cycles, run by hand
    * - Flat timing
      - ``flat-timing``
-     - Reads the routed netlists of all three levels and their extracted parasitics (each match instance by its path) in OpenSTA, one session per mode and corner, and reports setup and hold in modes func and shift at SS and FF.
+     - Reads the routed netlists of all three levels and their extracted parasitics (each match instance by its path) in OpenSTA, one session per mode and corner, and reports setup and hold in modes func and shift at SS and FF. It fails when more than 8 drivers with a load have no parasitics, and counts drivers without a load (dummy clock loads, unread inputs) apart.
      - A missing SPEF, a wrong partition netlist and a tightened clock, run by hand
 
 The four-state check covers reset and idle behaviour only, and data outputs are not checked, since data registers are not reset. The flush uses zero-delay models, so it proves connection and order, not shift timing, which the sign-off timing of mode shift covers.

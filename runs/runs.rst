@@ -276,3 +276,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 2,441 router violations
      - 2,601 without taps
      - ``renc-6.rst``
+   * - top-6
+     - 6bf397f, on match-13 and renc-6
+     - GDS, sign-off run whole
+     - -45.6 (sign-off, SS); flat -145.4
+     - -723.5 (flow SDC)
+     - -46.9 at FF, -67.0 at SS (sign-off)
+     - 0
+     - 0 router violations
+     - 693
+     - ``top-6.rst``

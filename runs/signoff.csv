@@ -31,3 +31,20 @@ acl_renc,setup_slack_ns,-0.029822
 acl_renc,synth_cells,13585
 acl_renc,timed_endpoints,13960
 acl_renc,wire_length_um,156257
+bosna_acl,bench_latency_cycles,11
+bosna_acl,bench_lookups_per_cycle,1
+bosna_acl,bench_traffic_end_ns,35435.2
+bosna_acl,bench_traffic_start_ns,15772
+bosna_acl,cell_area_um2,693.425
+bosna_acl,core_area_um2,236546
+bosna_acl,die_area_um2,236546
+bosna_acl,excepted_endpoints,386
+bosna_acl,exceptions,20
+bosna_acl,hold_slack_ns,-0.066962
+bosna_acl,max_delays_ns,10.8
+bosna_acl,period_ns,0.8
+bosna_acl,power_mw,246.286
+bosna_acl,setup_slack_ns,-0.045607
+bosna_acl,synth_cells,2453
+bosna_acl,timed_endpoints,4562
+bosna_acl,wire_length_um,163648

@@ -36,8 +36,14 @@ Sign-off
    fail unread_input: 2 unread inputs not listed under [[allow]]: paddr[0], paddr[1]
    fail unlisted/func: 2 crossings with no [[crossing]] entry: u_apb.reset_flag_ack (pclk) to ...
 
-Clocks, IR (2% top grid), power, equivalence, the bench and gate-level
-simulation, routing and the partitions' placement passed.
+The run ends ``SIGNOFF FAIL bosna_acl (not signed off): 22 passed; failed:
+structure, crossings, drc, lvs, slack, electrical, levels, record`` after two
+hours, most of it DRC on 491 of the die's 2,451 windows. Clocks, IR (2% top
+grid), power, equivalence, the bench and gate-level simulation, mutants,
+routing and the partitions' placement passed. The DRC markers in rules that
+stock blocks keep lie inside the partitions' GDS, and ``levels`` and
+``record`` fail because the partitions are not signed off and the top had no
+recorded figures yet.
 
 The crossing entry named the core-reset flag registers by their RTL names,
 but synthesis names them after the output ports they drive

@@ -2,9 +2,9 @@
 
 Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline of a router line card. It takes one IPv4 five-tuple lookup on every cycle of a 1.25 GHz clock, encodes the two port numbers against programmable range tables, looks the 96-bit key up in 1,024 ternary rules held in 64 SRAMs, and returns the winning rule's index and 32-bit action eleven cycles later. It is built in ASAP7 as a hierarchy: the top `bosna_acl`, one range-encoder partition `acl_renc` and four match partitions `acl_match`.
 
-![Placed top level, run top-2](runs/bosna_acl_place.png)
+![Routed top level, run top-6](runs/bosna_acl_route.png)
 
-The design is not signed off. Both partitions now have a first routed database and GDS with the detailed router stopped early, and each has been through the sign-off command whole (runs match-11 and renc-4). Neither layout is clean yet: about 16,400 router violations remain in the match partition and 11,300 in the encoder. The top has been routed only in a trial on interim partition views (run top-4), and has no sign-off run yet. `signoff/pending` lists every open item with its figure.
+The design is not signed off. Every level has a routed database and a GDS, and the sign-off command has been run whole on each (runs match-13, renc-6 and top-6), as has flat timing across the hierarchy. The partitions' layouts are not clean yet, because the detailed router is stopped early: about 18,600 router violations remain in the match partition and 2,400 in the encoder, while the top routes clean. Timing misses at every level, worst in flat timing of the whole hierarchy, where the top's register tree, delayed by about 865 ps to meet the match partitions' clock latency, leaves the cross-boundary paths 145 ps short. `signoff/pending` lists every open item with its figure.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change.
 
@@ -12,31 +12,31 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -82.8 ps (`acl_match`), -23.2 ps (`acl_renc`); top trial on interim views: -53.4 ps, estimate | match-11 (a9f033c), renc-4 (05f2f35), top-4 |
-| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, `make ci` at 99cb1df |
-| Latency | at most 13 cycles | 11 | bench `latency`, `make ci` at 99cb1df |
-| Match utilization at first placement | 52% | 52.0% before placement, 53.5% after | match-6 (534b701) |
-| Encoder utilization at first placement | 58% | 52.3% placed, 55.9% routed (outside the 3-point window at placement) | renc-4 (05f2f35) |
-| Top outline | 4:3 | 561.6 x 421.2 um | top-2 (99cb1df) |
-| Channels between partitions | at most 12 um | 10.8 um | top-2 (99cb1df) |
-| SLVT share | at most 25% of cells | 0% (`acl_match`), 0% (`acl_renc`), 0.1% (top) | match-6 (534b701), renc-2 and top-2 (99cb1df) |
-| Match routing in M1 to M6 | routes | global route overflow 6,107, kept; 16,433 violations after two detailed rounds | match-11 (a9f033c) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -89.9 ps (`acl_match`), -29.8 ps (`acl_renc`), -45.6 ps (top); flat across the levels -145.4 ps | match-13, renc-6, top-6 |
+| Hold at FF | met | sign-off: -36.1 ps (`acl_match`), +8.0 ps (`acl_renc`), -46.9 ps (top, -67.0 ps at SS); flat -47.6 ps | match-13, renc-6, top-6 |
+| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-13 |
+| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-13 |
+| Match utilization at first placement | 52% | 53.5% placed, 57.2% routed | match-12, match-13 |
+| Encoder utilization at first placement | 58% | 56.1% placed, 60.7% routed | renc-5, renc-6 |
+| Top outline | 4:3 | 561.6 x 421.2 um | top-6 |
+| Channels between partitions | at most 12 um | 10.8 um | top-6 |
+| SLVT share | at most 25% of cells | 2.0% (`acl_match`), 1.2% (`acl_renc`), 6.5% (top) | match-13, renc-6, top-6 |
+| Match routing in M1 to M6 | routes | global route overflow 6,062, kept; 18,648 violations after two detailed rounds | match-13 |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.685% VDD (`acl_match`, 58.8 mW), 0.351% VDD (`acl_renc`, 3.4 mW), 1.03% VSS (top grid, against its 2%); SRAM power from the typical view, so estimates | match-13, renc-6, top-6 |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 1.009% VDD (`acl_match`, 58.7 mW), 0.30% VSS (`acl_renc`, 3.4 mW); top grid estimate 1.22% (top-3), 0.40% in the trial of top-4; SRAM power from the typical view, so estimates | match-11, renc-4, top-3, top-4 |
-| Hold at FF | met | routed, extracted, sign-off: -43.6 ps (`acl_match`), +7.6 ps (`acl_renc`) | match-11 (a9f033c), renc-4 (05f2f35) |
 
-Results are at placement with ideal clocks unless the table says otherwise. The run names refer to `runs/runs.rst`.
+The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Size and outlines
 
 The range tables are 64 entries deep (`RANGE_DEPTH`, 24 source and 40 destination entries), which brings the encoder nearest its 21,000-cell estimate.
 
-| Level | Cells after synthesis | Cells after placement, without taps and ties | Outline (um) | Run |
-|---|---|---|---|---|
-| `acl_match` | 29,149 and 16 SRAMs | 29,097 | 156.7 x 205.2 | match-6 (534b701) |
-| `acl_renc` | 13,585 | 13,458 | 110.6 x 43.2 | renc-4 |
-| `bosna_acl` | 2,459 and the action SRAM | 3,281 | 561.6 x 421.2 | top-2 |
+| Level | Cells after synthesis | Routed cells, without fill, taps and ties | Outline (um) | Die and core area (um2) | Run |
+|---|---|---|---|---|---|
+| `acl_match` | 29,149 and 16 SRAMs | 31,075 | 156.7 x 205.2 | 32,145 and 32,145 | match-13 |
+| `acl_renc` | 13,585 | 14,739 | 108.9 x 41.0 | 4,468 and 4,316 | renc-6 |
+| `bosna_acl` | 2,459 and the action SRAM | 4,615 | 561.6 x 421.2 | 236,546 | top-6 |
 
 ## Tools
 
