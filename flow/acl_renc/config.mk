@@ -17,10 +17,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 800
 # The outline is derived from the synthesized cell area, with scan flops and
 # the growth that placement adds, at this utilization. Placement added 1% to
 # the cell area with scan in the first routed run, against the 8% first
-# allowed, which left it at 52% instead of 56%. The aspect ratio is height over width. A strip 28 um
-# tall loaded the horizontal layers (M2 71%, M4 62%, M5 14% after global
-# route) and left the detailed router over 10,000 violations after a pass, so
-# the block is about 110 by 43 um, two points under the 58% start.
+# allowed, which left it at 52% instead of 56%. The aspect ratio is height
+# over width. A strip 28 um tall loaded the horizontal layers (M2 71%, M4 62%,
+# M5 14% after global route) and left the detailed router over 10,000
+# violations after a pass, so the block is about 109 by 41 um, two points
+# under the 58% start.
 export UTILIZATION = 0.56
 export PLACE_GROWTH = 1.01
 export ASPECT_RATIO = 0.35
@@ -34,8 +35,8 @@ export PLACE_DENSITY = 0.64
 
 # Repair with margins
 # After one detailed round, the routed block missed setup by 30.6 ps on the
-# configuration read-back and 320 ps of slew on six scan links, with no
-# margin in repair (run renc-5).
+# configuration read-back, and six scan links went over the 320 ps slew limit,
+# with no margin in repair (run renc-5).
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 
