@@ -15,7 +15,6 @@ set group_size $::env(CLOCK_GROUP_SIZE)
 set group_span [expr { $::env(CLOCK_GROUP_DIAMETER) * $dbu }]
 set reach [expr { $::env(CLOCK_GROUP_REACH) * $dbu }]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -269,19 +268,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     if { [mean_arrival [register_pins [output_net $inst]]] > $target - 12.0 } {
       continue
     }
-    set input [$inst findITerm A]
-    set source [$input getNet]
-    set stage [odb::dbInst_create $block $delay_master clock_group_delay_$count]
-    lassign [$inst getLocation] x y
-    set step [expr { $y > [$core yCenter] ? -2 * $row_height : 2 * $row_height }]
-    $stage setLocation $x [expr { $y + $round * $step }]
-    $stage setPlacementStatus PLACED
-    set stage_net [odb::dbNet_create $block clock_group_delay_${count}_net]
-    $stage_net setSigType CLOCK
-    $input disconnect
-    [$stage findITerm A] connect $source
-    [$stage findITerm Y] connect $stage_net
-    $input connect $stage_net
+    delay_in_front $inst $delay_master clock_group_delay_$count [expr { 2 * $round }]
     incr count
     incr delayed
   }
@@ -325,19 +312,7 @@ if { [llength $early_leaves] > 12 } {
   set early_leaves {}
 }
 foreach inst $early_leaves {
-  set input [$inst findITerm A]
-  set source [$input getNet]
-  set stage [odb::dbInst_create $block $delay_master clock_leaf_delay_$count]
-  lassign [$inst getLocation] x y
-  set step [expr { $y > [$core yCenter] ? -2 * $row_height : 2 * $row_height }]
-  $stage setLocation $x [expr { $y + $step }]
-  $stage setPlacementStatus PLACED
-  set stage_net [odb::dbNet_create $block clock_leaf_delay_${count}_net]
-  $stage_net setSigType CLOCK
-  $input disconnect
-  [$stage findITerm A] connect $source
-  [$stage findITerm Y] connect $stage_net
-  $input connect $stage_net
+  delay_in_front $inst $delay_master clock_leaf_delay_$count 2
   incr count
 }
 puts "Clock groups: [llength $early_leaves] early leaves delayed by one buffer"

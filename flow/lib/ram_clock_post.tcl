@@ -137,6 +137,27 @@ foreach entry $::ram_clock_pins {
   incr count
 }
 
+# Put a delay buffer in front of a clock cell's input
+# The buffer stands the given number of rows off the cell, towards the middle
+# of the core, and its net is named apart from it.
+proc delay_in_front { inst master name rows } {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set source [$input getNet]
+  set stage [odb::dbInst_create $block $master $name]
+  lassign [$inst getLocation] x y
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set step [expr { $y > [[$block getCoreArea] yCenter] ? -$rows * $row_height : $rows * $row_height }]
+  $stage setLocation $x [expr { $y + $step }]
+  $stage setPlacementStatus PLACED
+  set stage_net [odb::dbNet_create $block ${name}_net]
+  $stage_net setSigType CLOCK
+  $input disconnect
+  [$stage findITerm A] connect $source
+  [$stage findITerm Y] connect $stage_net
+  $input connect $stage_net
+}
+
 # Pick the tree level for each SRAM
 # The buffer and its wires add about the same delay everywhere, so it is
 # measured once on the first SRAM, and each SRAM then takes the level whose
@@ -175,7 +196,6 @@ foreach entry $rams {
 # delay buffers beside an SRAM clock pin. Their nets are named apart from the
 # buffers, or the parasitics reader takes the net's nodes for pins.
 set delay_master [[ord::get_db] findMaster [regsub {x[0-9]+f?_} $::env(RAM_CLOCK_BUFFER) {x2_}]]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 estimate_parasitics -placement
 for { set round 1 } { $round <= 2 } { incr round } {
   set delayed 0
@@ -185,19 +205,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
     if { $ram_target - $arrival <= 15.0 } {
       continue
     }
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    set stage [odb::dbInst_create $block $delay_master ram_clock_delay_${round}_$count]
-    lassign [$buffer getLocation] x y
-    set step [expr { $y > [[$block getCoreArea] yCenter] ? -4 * $row_height : 4 * $row_height }]
-    $stage setLocation $x [expr { $y + $round * $step }]
-    $stage setPlacementStatus PLACED
-    set stage_net [odb::dbNet_create $block ram_clock_delay_${round}_${count}_net]
-    $stage_net setSigType CLOCK
-    $input disconnect
-    [$stage findITerm A] connect $source
-    [$stage findITerm Y] connect $stage_net
-    $input connect $stage_net
+    delay_in_front $buffer $delay_master ram_clock_delay_${round}_$count [expr { 4 * $round }]
     incr count
     incr delayed
   }
