@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-6](runs/bosna_acl_route.png)
 
-The design is not signed off. Every level has a routed database and a GDS, and the sign-off command has been run whole on each (runs match-13, renc-6 and top-6), as has flat timing across the hierarchy. The partitions' layouts are not clean yet, because the detailed router is stopped early: about 18,600 router violations remain in the match partition and 2,400 in the encoder, while the top routes clean. Timing misses at every level, worst in flat timing of the whole hierarchy, where the top's register tree, delayed by about 865 ps to meet the match partitions' clock latency, leaves the cross-boundary paths 145 ps short. `signoff/pending` lists every open item with its figure.
+The design is not signed off. Every level has a routed database and a GDS, and the sign-off command has been run whole on each (runs match-13 and renc-6 at commit 26c2ca3, top-6 at 6bf397f), as has flat timing across the hierarchy. The partitions' layouts are not clean yet, because the detailed router is stopped early: about 18,600 router violations remain in the match partition and 2,400 in the encoder, while the top routes clean. Timing misses at every level, worst in flat timing of the whole hierarchy, where the top's register tree, delayed by about 865 ps to meet the match partitions' clock latency, leaves the cross-boundary paths 145 ps short. `signoff/pending` lists every open item with its figure.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change.
 
@@ -12,17 +12,17 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -89.9 ps (`acl_match`), -29.8 ps (`acl_renc`), -45.6 ps (top); flat across the levels -145.4 ps | match-13, renc-6, top-6 |
-| Hold at FF | met | sign-off: -36.1 ps (`acl_match`), +8.0 ps (`acl_renc`), -46.9 ps (top, -67.0 ps at SS); flat -47.6 ps | match-13, renc-6, top-6 |
-| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-13 |
-| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-13 |
-| Match utilization at first placement | 52% | 53.5% placed, 57.2% routed | match-12, match-13 |
-| Encoder utilization at first placement | 58% | 56.1% placed, 60.7% routed | renc-5, renc-6 |
-| Top outline | 4:3 | 561.6 x 421.2 um | top-6 |
-| Channels between partitions | at most 12 um | 10.8 um | top-6 |
-| SLVT share | at most 25% of cells | 2.0% (`acl_match`), 1.2% (`acl_renc`), 6.5% (top) | match-13, renc-6, top-6 |
-| Match routing in M1 to M6 | routes | global route overflow 6,062, kept; 18,648 violations after two detailed rounds | match-13 |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.685% VDD (`acl_match`, 58.8 mW), 0.351% VDD (`acl_renc`, 3.4 mW), 1.03% VSS (top grid, against its 2%); SRAM power from the typical view, so estimates | match-13, renc-6, top-6 |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -89.9 ps (`acl_match`), -29.8 ps (`acl_renc`), -45.6 ps (top); flat across the levels -145.4 ps | match-13 and renc-6 (26c2ca3), top-6 (6bf397f) |
+| Hold at FF | met | sign-off: -36.1 ps (`acl_match`), +8.0 ps (`acl_renc`), -46.9 ps (top, -67.0 ps at SS); flat -47.6 ps | match-13 and renc-6 (26c2ca3), top-6 (6bf397f) |
+| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-13 (26c2ca3) |
+| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-13 (26c2ca3) |
+| Match utilization at first placement | 52% | 53.5% placed, 57.2% routed | match-12 (89eec30), match-13 (26c2ca3) |
+| Encoder utilization at first placement | 58% | 56.1% placed, 60.7% routed | renc-5 (89eec30), renc-6 (26c2ca3) |
+| Top outline | 4:3 | 561.6 x 421.2 um | top-6 (6bf397f) |
+| Channels between partitions | at most 12 um | 10.8 um | top-6 (6bf397f) |
+| SLVT share | at most 25% of cells | 2.0% (`acl_match`), 1.2% (`acl_renc`), 6.5% (top) | match-13 and renc-6 (26c2ca3), top-6 (6bf397f) |
+| Match routing in M1 to M6 | routes | global route overflow 6,062, kept; 18,648 violations after two detailed rounds | match-13 (26c2ca3) |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.685% VDD (`acl_match`, 58.8 mW), 0.351% VDD (`acl_renc`, 3.4 mW), 1.03% VSS (top grid, against its 2%); SRAM power from the typical view, so estimates | match-13 and renc-6 (26c2ca3), top-6 (6bf397f) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
 
@@ -34,9 +34,9 @@ The range tables are 64 entries deep (`RANGE_DEPTH`, 24 source and 40 destinatio
 
 | Level | Cells after synthesis | Routed cells, without fill, taps and ties | Outline (um) | Die and core area (um2) | Run |
 |---|---|---|---|---|---|
-| `acl_match` | 29,149 and 16 SRAMs | 31,075 | 156.7 x 205.2 | 32,145 and 32,145 | match-13 |
-| `acl_renc` | 13,585 | 14,739 | 108.9 x 41.0 | 4,468 and 4,316 | renc-6 |
-| `bosna_acl` | 2,459 and the action SRAM | 4,615 | 561.6 x 421.2 | 236,546 | top-6 |
+| `acl_match` | 29,149 and 16 SRAMs | 31,075 | 156.7 x 205.2 | 32,145 and 32,145 | match-13 (26c2ca3) |
+| `acl_renc` | 13,585 | 14,739 | 108.9 x 41.0 | 4,468 and 4,316 | renc-6 (26c2ca3) |
+| `bosna_acl` | 2,459 and the action SRAM | 4,615 | 561.6 x 421.2 | 236,546 | top-6 (6bf397f) |
 
 ## Tools
 
