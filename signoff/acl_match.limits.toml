@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.024]
+
+# Outline at RTL freeze: 52% starting utilization gives 156.7 by 205.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 32200

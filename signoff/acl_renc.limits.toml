@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.024]
+
+# Outline at RTL freeze: 58% starting utilization gives 108.9 by 41.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 4480

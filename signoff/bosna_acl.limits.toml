@@ -72,3 +72,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: the 4:3 rectangle around the partitions, 561.6 by 421.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 236600
