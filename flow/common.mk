@@ -8,7 +8,10 @@ export FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
 
 # Run repeatably
-export NUM_CORES ?= 8
+# Placement, global routing and repair come out differently on another number
+# of threads, so every stage runs on eight, whatever the command line or the
+# environment asks for.
+override export NUM_CORES := 8
 export OR_SEED = 7
 export SKIP_REPORT_METRICS = 1
 

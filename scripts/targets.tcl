@@ -42,6 +42,39 @@ proc pin_edge { bterm } {
   return [join $edges +]
 }
 
+# Read standard-cell utilization from a database, or "" if it can't be read
+# Taps and ties count, fillers and decaps do not, as in the routed figure.
+proc utilization_of { file } {
+  if { ![file readable $file] } {
+    return ""
+  }
+  set db [odb::dbDatabase_create]
+  if { [catch { odb::read_db $db $file }] || [$db getChip] == "NULL" } {
+    odb::dbDatabase_destroy $db
+    return ""
+  }
+  set block [[$db getChip] getBlock]
+  set scale [expr { double([$block getDbUnitsPerMicron]) }]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { [$master getWidth] / $scale * [$master getHeight] / $scale }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+    } elseif { ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]] } {
+      set cell_area [expr { $cell_area + $area }]
+    }
+  }
+  set core [$block getCoreArea]
+  set free_area [expr { [$core dx] / $scale * [$core dy] / $scale - $macro_area }]
+  odb::dbDatabase_destroy $db
+  if { $free_area <= 0.0 || $cell_area <= 0.0 } {
+    return ""
+  }
+  return [expr { $cell_area / $free_area }]
+}
+
 # Targets of each level
 array set utilization_target {acl_match 0.52 acl_renc 0.58}
 set utilization_tolerance 0.03
@@ -118,15 +151,29 @@ foreach level {acl_match acl_renc bosna_acl} {
   }
 
   # Check utilization: standard cells over the core less the macros
+  # The specification's figures are starting utilizations, so they are held
+  # at the first placement. The routed figure is reported beside them.
   if { [info exists utilization_target($level)] } {
     set target $utilization_target($level)
+    set limit [format "%.2f +- %.2f" $target $utilization_tolerance]
+    set placed_file [file join [file dirname $file] 3_place.odb]
+    set variable PLACED_[string toupper $level]
+    if { [info exists ::env($variable)] } {
+      set placed_file $::env($variable)
+    }
+    set placed_utilization [utilization_of $placed_file]
+    if { $placed_utilization == "" } {
+      report $level "utilization at placement" "unread" $limit 0
+    } else {
+      report $level "utilization at placement" [format %.3f $placed_utilization] $limit \
+        [expr { abs($placed_utilization - $target) <= $utilization_tolerance }]
+    }
     set free_area [expr { [microns [$core dx]] * [microns [$core dy]] - $macro_area }]
     if { $free_area <= 0.0 || $cell_area <= 0.0 } {
-      report $level utilization "unread" [format "%.2f +- %.2f" $target $utilization_tolerance] 0
+      report $level "utilization routed" "unread" "reported" 0
     } else {
-      set utilization [expr { $cell_area / $free_area }]
-      report $level utilization [format %.3f $utilization] [format "%.2f +- %.2f" $target $utilization_tolerance] \
-        [expr { abs($utilization - $target) <= $utilization_tolerance }]
+      puts [format "targets: %-10s %-30s %-16s %-16s %s" $level "utilization routed" \
+        [format %.3f [expr { $cell_area / $free_area }]] "reported" INFO]
     }
   }
 
