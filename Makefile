@@ -1,7 +1,6 @@
 # Bosna-ACL implementation
 
 FLOW_HOME ?= /opt/orfs/flow
-export NUM_CORES ?= 8
 PROJECT_ROOT := $(CURDIR)
 include flow/sources.mk
 
@@ -180,7 +179,7 @@ ci:
 	$(MAKE) -j 4 -Oline signoff-function-acl_match signoff-function-acl_renc signoff-function-bosna_acl ci-flow
 
 ci-flow:
-	$(MAKE) NUM_CORES=6 ci-place synth-acl_renc netlist-bosna_acl
+	$(MAKE) ci-place synth-acl_renc netlist-bosna_acl
 	$(MAKE) -j 3 -Oline ci-checks
 
 ci-checks: check-floorplan-acl_match check-floorplan-spoiled scan-flush-placed scan-flush-spoiled \
@@ -254,3 +253,46 @@ targets: $(addprefix final-,$(PARTITIONS) $(TOP)) signoff-$(TOP)
 .PHONY: signoff
 signoff: flat-timing targets xcheck xcheck-spoiled \
   $(addprefix scan-flush-,$(PARTITIONS) $(TOP)) scan-flush-spoiled check-floorplan-spoiled
+
+# ECO of the rule-valid mask
+# The source folders are copied into build/eco/source and the patches under
+# eco/ are applied to the copy in name order. The stamp holds a hash of the
+# names and content of every copied file and patch, and of the copy as made,
+# so the copy is made again whenever an input or the copy itself changes. A
+# hunk that needs fuzz, a reversed or skipped patch, or a reject fails the
+# target and leaves no stamp.
+ECO_SOURCE = build/eco/source
+ECO_FOLDERS = rtl tb model tests sim designs doc constraints
+
+.PHONY: eco-source
+eco-source:
+	@set -e; \
+	patches=$$(find eco -maxdepth 1 -name '*.patch' -type f 2>/dev/null | LC_ALL=C sort); \
+	if [ -z "$$patches" ]; then echo "eco-source: no patch under eco/"; exit 1; fi; \
+	inputs=$$(find $(ECO_FOLDERS) -type f | LC_ALL=C sort); \
+	input_hash=$$(sha256sum $$inputs $$patches | sha256sum | cut -d' ' -f1); \
+	copy_hash() { (cd $(ECO_SOURCE) && find . -type f | LC_ALL=C sort | xargs sha256sum) | sha256sum | cut -d' ' -f1; }; \
+	if [ -f $(ECO_SOURCE).stamp ] && [ -d $(ECO_SOURCE) ] && \
+	  [ "$$(cat $(ECO_SOURCE).stamp)" = "$$input_hash $$(copy_hash)" ]; then \
+	  echo "eco-source: inputs unchanged, skipped"; exit 0; \
+	fi; \
+	rm -f $(ECO_SOURCE).stamp; \
+	rm -rf $(ECO_SOURCE); \
+	mkdir -p $(ECO_SOURCE); \
+	echo "eco-source: copying $(ECO_FOLDERS)"; \
+	cp -R $(ECO_FOLDERS) $(ECO_SOURCE)/; \
+	for patch in $$patches; do \
+	  echo "eco-source: applying $$patch"; \
+	  if ! (cd $(ECO_SOURCE) && patch -p1 --no-backup-if-mismatch --fuzz=0 --force -i $(CURDIR)/$$patch) \
+	    > build/eco/patch.log 2>&1; then \
+	    cat build/eco/patch.log; echo "eco-source: $$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	  cat build/eco/patch.log; \
+	  if grep -Eiq 'fuzz|reversed|skipping|failed|malformed|only garbage' build/eco/patch.log; then \
+	    echo "eco-source: $$patch applies only with fuzz or in part"; exit 1; \
+	  fi; \
+	done; \
+	leftovers=$$(find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig'); \
+	if [ -n "$$leftovers" ]; then echo "eco-source: rejects left: $$leftovers"; exit 1; fi; \
+	echo "$$input_hash $$(copy_hash)" > $(ECO_SOURCE).stamp; \
+	echo "eco-source: $(words $(ECO_FOLDERS)) folders copied into $(ECO_SOURCE), $$(echo $$patches | wc -w) patches applied"

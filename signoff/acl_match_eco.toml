@@ -1,0 +1,83 @@
+include = "signoff/acl_match.limits.toml"
+design = "designs/acl_match_eco.json"
+
+# Physical ECO of the rule-valid mask
+[files]
+synth = "build/acl_match_eco/results/asap7/acl_match/base/1_2_yosys.v"
+odb = "build/acl_match_eco/results/asap7/acl_match/base/6_final.odb"
+gds = "build/acl_match_eco/results/asap7/acl_match/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_match.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_match.shift.sdc"]
+
+# Port budgets, the partition's own: 60% of the period outside
+[[timing.port]]
+name = ["key_*", "upd_wr", "upd_addr*", "upd_wdata*", "upd_op*", "upd_start", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["hit_*", "upd_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Slice SRAM
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chained after synthesis, and the RTL ties scan_out low"
+
+# Frozen layout of run match-13
+# The ECO adds the mask, its clock gates and its AND gates, and may move,
+# resize or buffer cells around them, so only the outline and the pin shapes
+# are held exactly.
+[frozen]
+start = "build/acl_match/results/asap7/acl_match/base/6_final.odb"
+keep = ["outline", "pins"]
+reason = "the top places every match instance as a hard block from the frozen LEF, so the ECO keeps its outline and pins"
+
+# Share of frozen cells moved or removed
+# Sign-off gives no figure for this share, so it is formed from the frozen
+# check's counts. The frozen cell count is taken as the final placed cells
+# less those added plus those removed.
+[[goal]]
+figure = "frozen_cells_changed_pct"
+value = "100 * (cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max = 10
+
+# Partition bench for the busy guards, which the top's bridge never lets a
+# start or an operand write reach
+[[extra_bench]]
+top = "acl_match_busy_tb"
+files = ["build/eco/source/tb/acl_match_busy_tb.sv"]
+plusargs = ["+seed=1"]
+
+# Partition bench for the rule-valid mask at its exact edges, which the top
+# can only bound by the APB transfer of a start
+[[extra_bench]]
+top = "acl_match_valid_tb"
+files = ["build/eco/source/tb/acl_match_valid_tb.sv"]
+plusargs = ["+seed=1"]
