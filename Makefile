@@ -183,7 +183,7 @@ ci-flow:
 	$(MAKE) -j 3 -Oline ci-checks
 
 ci-checks: check-floorplan-acl_match check-floorplan-spoiled scan-flush-placed scan-flush-spoiled \
-  early-acl_match early-acl_renc early-bosna_acl xcheck xcheck-spoiled
+  early-acl_match early-acl_renc early-bosna_acl xcheck xcheck-spoiled proof-update-hold
 
 # Project checks that sign-off does not make
 # Each has a spoiled input that it must reject.
@@ -204,6 +204,18 @@ xcheck-spoiled:
 	else \
 	  echo "xcheck rejected the spoiled RTL, as it must"; \
 	fi
+
+# Proof of the two-cycle paths from the bridge's write data to the match
+# operand registers, and the reach of an operand write after a core reset
+.PHONY: proof-update-hold
+proof-update-hold:
+	mkdir -p build/proof
+	sby -f -j 4 --prefix build/proof/bridge_update_hold formal/bridge_update_hold.sby
+	for task in prove reach; do \
+	  grep -q '^PASS' build/proof/bridge_update_hold_$$task/status || \
+	    { echo "proof-update-hold: task $$task did not pass"; exit 1; }; \
+	done
+	echo "proof-update-hold: upd_wdata is stable before every operand load, PASS"
 
 # Scan flush through every chain of a level's routed netlist
 scan-flush-%: final-%

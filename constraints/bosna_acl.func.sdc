@@ -81,6 +81,18 @@ if { ![info exists flow_times_scan] } {
   set_false_path -to [get_ports scan_out]
 }
 
+# Update operands, over two cycles
+# The bridge raises upd_wr one edge after it copies a transfer and never copies
+# at the edge that raises it, so an operand register in a match partition
+# loads upd_wdata at least two edges after it last changed (make
+# proof-update-hold, with scan_en low). The flow's constraints read this file
+# with scan_en free, which is still safe: with scan_en high the operand
+# registers load their scan inputs, and no chain link runs through upd_wdata.
+# Hold stays at the launch edge.
+set update_operands [get_pins {u_match*/upd_wdata*}]
+set_multicycle_path -setup 2 -through $update_operands
+set_multicycle_path -hold 1 -through $update_operands
+
 # APB to core crossings, bounded by one clk period
 # The request enters a two-flop synchronizer. The address and write data are held in pclk registers
 # from before the request rises until the acknowledge returns, and the core copies them two
