@@ -146,3 +146,50 @@ Four changes made after the second review were reviewed the same way: the flippe
 
 The per-slice rule copy was found sound in every case worked through: an operand write at the start edge or earlier, back-to-back operations after busy falls, CLEAR, and synthesis keeping all 128 copy flip-flops.
 
+
+Findings of the first full pass
+-------------------------------
+
+The first pass through every level to GDS and sign-off was read for faults in routing, clocking, timing and repeatability. Each finding below names the run that shows it and the run or check that shows its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1-1
+     - The match partition's global route kept 6,062 overflow, and two detailed rounds left 18,648 router violations and 699 shorts (run match-13). The channels hold about 90% of the partition's cells in 62% of its free area, so the write registers of rows 1 and 2 (up to all 256 of slice 2) were placed in the middle strip, and their write data crossed the SRAMs on M5, where global routing counts half of the tracks.
+     - high
+     - Rows start 0.27 um from an SRAM's side instead of 1.08 um, and the placement density target is 0.70 instead of 0.62, so more write registers stay in their channel. Flipping rows 1 and 2, so that the read pins of each half's two rows stand side by side, was tried and rejected: the write registers still moved to the strip, now farther from their pins, and overflow rose to 36,117. A sparser grid was rejected on IR (below). A fence for the update engine in the strip stopped detailed placement (DPL-0033).
+     - Run match-14: 5,294 overflow at global route. Zero overflow is not reached, see ``signoff/pending``.
+   * - F1-2
+     - The encoder's M5 straps stood 5.4 um apart with a via stack to the rails in every row, at 0.351% drop against a 1% share (run renc-6). Its router left 2,441 violations after three rounds, mostly end-of-line keep-outs on M2 at the cells' pins.
+     - medium
+     - The grid is sized from the drop solved on the routed database at each pitch (plan, Power grid): 10.8 um, half a pitch in from each edge, 0.65% estimated. At 10.8 um from the stock offset the last strap did not fit and the drop was 1.03%. The match partition's grid stays at 5.4 um, because at 10.8 um its drop is 2.2 to 2.4%.
+     - Run renc-7. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge (open, offset 5.388 for the next floorplan).
+   * - F1-3
+     - The top's register tree stands about 865 ps deep to meet the match partitions' internal latency of about 460 ps, and with no common path each crossing pays about 85 ps of OCV (runs top-6, flat timing).
+     - high
+     - Open. The partitions' insertion delay is to be shortened and the top's register tree branched off the trunk where it feeds the partitions.
+     - ``signoff/pending``, rows ``bosna_acl:slack`` and ``flat_timing``.
+   * - F1-4
+     - Flat setup missed by 145.4 ps from the bridge's write-data register in the north-west to the operand registers of the far match column (runs top-6, match-13, renc-6). The path crosses about 650 um, and the top's last repeater before ``u_match3`` left 701 ps of slew at the partition's first cell, which neither level's own check sees.
+     - high
+     - The operands have two cycles by design: the bridge copies at one edge, raises ``upd_wr`` at the next, and the instance loads at the one after. The paths through ``u_match*/upd_wdata*`` are a two-cycle multicycle path with hold at the launch edge, proved by ``make proof-update-hold``. The flow's constraints read the exception with ``scan_en`` free, which is safe because the operand registers then load their scan inputs.
+     - Flat timing on the top-6, match-13 and renc-6 databases with the exception: the operand paths no longer appear, and the worst setup is -86.7 ps inside the match partition. The proof fails on a bridge that raises ``upd_wr`` in the copy cycle. The slew on the long operand nets is left to the top's repair.
+   * - F1-5
+     - The targets script held the routed match partition's utilization (57.2%) to the specification's 52% starting figure.
+     - low
+     - The starting utilizations are held at the first placement, as the floorplan check does, and the routed figures are reported beside them.
+     - ``scripts/targets.tcl`` on runs match-13, renc-6 and top-6: 53.5% and 56.1% placed pass, 57.2% and 60.7% routed reported. A missing placed database fails it.
+   * - F1-6
+     - The encoder's routed database came from a six-thread global route that a stale stamp re-ran on eight, and global routing gives different results on a different thread count.
+     - medium
+     - Every flow stage runs on a thread count fixed in the level's settings (eight, six for the encoder, which is built beside the match partition), whatever the command line asks.
+     - Runs match-14 and renc-7, each built from synthesis in one ``make`` call.
+
+The changes of F1-1, F1-2 and F1-4 were read by a reviewer who had no part in them. It found the exception's proof and its coverage of the four instances, the rule register, refused and back-to-back transfers and both resets sound, and the 0.27 um row start clear of every M1 to M4 spacing rule. Its findings were the exception's comment, which gave the wrong reason for the flow constraints (mended), the operand slew (F1-4), the strap offset (F1-2), and the match partition's drop with longer open rail ends: solved again on the placement of run match-14, it is 0.50% on VDD and 0.49% on VSS, an estimate with the powers of run match-13.

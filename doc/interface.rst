@@ -363,7 +363,7 @@ The two partitions are signed off on their own and placed by the top as hard blo
    * - ``upd_wr``, ``upd_addr``, ``upd_wdata``
      - in
      - 1, 3, 32
-     - Operand write, ignored while busy: address 0 to 2 value, 3 to 5 mask, 6 rule, 7 none
+     - Operand write, ignored while busy: address 0 to 2 value, 3 to 5 mask, 6 rule, 7 none; ``upd_wdata`` must not change at the edge before the one that samples ``upd_wr``, because the top times it over two cycles
    * - ``upd_op``, ``upd_start``
      - in
      - 3, 1

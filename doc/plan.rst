@@ -171,6 +171,8 @@ Each partition has one set of port budgets, valid in all four match placements. 
 
 The key broadcast and the hit return each have one full cycle at the top, from a partition's output register to the next partition's or the top's input register.
 
+The update operands have two cycles. The bridge copies an APB write into its write-data register at one edge, raises ``upd_wr`` at the next, and the match instance loads the operand at the edge after that. The bridge never copies at the edge that raises ``upd_wr``, so the paths from the write-data register through the ``upd_wdata`` pins are timed as a two-cycle multicycle path in mode ``func``, with hold at the launch edge. A formal proof (``make proof-update-hold``, SymbiYosys, k-induction) shows that ``upd_wdata`` is stable at every edge that can load an operand, from any state and under any reset. With ``scan_en`` high every clock gate is open and the property fails, so the exception stands in mode ``func`` only. Flat timing had missed setup on these paths by 145.4 ps, with the bridge in the north-west corner and the far match column about 650 um away (runs top-6, match-13 and renc-6).
+
 Late change
 -----------
 
@@ -180,6 +182,45 @@ RTL freeze
 ----------
 
 The RTL is frozen as it stands after the per-slice rule copies (commit b9fdfdc). The clock-tree and route runs up to the freeze asked for no RTL change, and the testbench reaches 100% of lines and branches at every level. From here on an RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason. CI runs coverage with the bench and mutants on every change. The late change is taken as an ECO on the frozen design and does not change its RTL.
+
+Power grid
+----------
+
+The 3% static-drop limit is shared out as 1% inside each partition and 2% in the top grid, because the drops add. Each partition has M1 and M2 rails under every row, vertical M5 straps joined to the rails by via stacks, and horizontal M6 straps that are its supply pins. Every via stack takes M3 and M4 tracks beside the cells' pins, so each grid is only as dense as its share needs. The pitch was chosen by solving the static drop of the routed database with sign-off's power for each instance and sign-off's sources on the M6 pins, with the grid rebuilt at each pitch (``analyze_power_grid``). These figures are estimates from the typical SRAM view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD power
+     - M5 and M6 pitch (um)
+     - Worst VDD drop
+   * - ``acl_renc``
+     - 3.4 mW
+     - 5.4
+     - 0.351% (sign-off, run renc-6)
+   * - ``acl_renc``
+     - 3.4 mW
+     - 10.8, first strap 0.3 um in
+     - 1.03%, at the east edge, where the last strap did not fit
+   * - ``acl_renc``
+     - 3.4 mW
+     - 10.8, first strap half a pitch in (built)
+     - 0.65%
+   * - ``acl_match``
+     - 58.8 mW
+     - 5.4 (built)
+     - 0.686% (0.685% at sign-off, run match-13)
+   * - ``acl_match``
+     - 58.8 mW
+     - M5 10.8, M6 5.4
+     - 2.2%
+   * - ``acl_match``
+     - 58.8 mW
+     - 10.8, with M5 at 5.4 over the SRAMs only
+     - 2.3%
+
+The encoder's grid is therefore built at 10.8 um, half a pitch in from each edge, with half of the via stacks from M2 to M5 that it had. The match partition draws 17 times the encoder's power, most of it into the SRAMs' M4 supply pins, and at 10.8 um a channel's rails end up to 9 um from the nearest strap in the channel, so its grid stays at 5.4 um.
 
 Size
 ----

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 16:56:04.000000000 +0000
-+++ b/doc/interface.rst	2026-12-21 16:59:34.755268841 +0000
+--- a/doc/interface.rst	2026-12-21 18:32:42.494562058 +0000
++++ b/doc/interface.rst	2026-12-21 18:32:42.497630211 +0000
 @@ -126,7 +126,7 @@
  
  1. The source port is compared with every enabled entry of the source range table, and the destination port with every enabled entry of the destination table. An entry hits when ``low <= port <= high``, both bounds inclusive. The codes of all hitting entries of a table are ORed into that table's port code, 8 bits for the source and 16 bits for the destination. A port that hits no entry gets code 0. Software chooses the codes by the layered range encoding of the reference *Ingredients to enhance the performance of two-stage TCAM-based packet classifiers in internet of things: greedy layering, bit auctioning and range encoding*, section 3.4.
@@ -145,8 +145,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +   * - Mask cleared by ``rst_n`` low
 +     - every edge with ``rst_n`` low
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-21 16:56:04.000000000 +0000
-+++ b/doc/plan.rst	2026-12-21 16:59:40.350272070 +0000
+--- a/doc/plan.rst	2026-12-21 18:32:42.494663729 +0000
++++ b/doc/plan.rst	2026-12-21 18:32:42.501312934 +0000
 @@ -60,7 +60,7 @@
     * - 6
       - match
@@ -168,7 +168,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Register clock tree
  ~~~~~~~~~~~~~~~~~~~
-@@ -174,7 +174,7 @@
+@@ -176,7 +176,7 @@
  Late change
  -----------
  
