@@ -17,10 +17,18 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(LEVEL_DIR)/reserve.tcl
+# Rows start 0.27 um from an SRAM's side instead of 1.08, which widens each
+# channel's rows by 1.6 um. The SRAM pins are M4 shapes at the edge, so cells
+# beside them take no pin access away.
+export MACRO_ROWS_HALO_X = 0.27
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The channels hold the write registers, the write-data logic and the AND
+# tree, about 75% of their area, while the middle strip holds a third of that.
+# At a target density of 0.62 the placer moved the write registers of rows 1
+# and 2 into the strip, and their write data then crossed the SRAMs on M5.
+export PLACE_DENSITY = 0.70
 
 # Clock tree
 # The SRAM clock pins come off the tree before it is built and go back on it
@@ -57,7 +65,5 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.0 M6 0.15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# The first pass stops after the router's rounds 0 and 1 and leaves antennas
-# to sign-off, since the encoder's rounds took close to an hour each.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to its own end. Antennas are left to sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -5,6 +5,10 @@ export DESIGN_NAME = acl_renc
 export DESIGN_NICKNAME = acl_renc
 export LEVEL_DIR = $(PROJECT_ROOT)/flow/acl_renc
 
+# Threads
+# The encoder is built beside the match partition, so it runs on six.
+override export NUM_CORES := 6
+
 export VERILOG_FILES = $(acl_renc_sources)
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/acl_renc.flow.sdc
 
@@ -47,7 +51,5 @@ export SLEW_MARGIN = 20
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Detailed routing
-# The router stops after round 2 and leaves antennas to sign-off. Round 0
-# took 22 minutes on seven threads in run renc-5.
-export DETAILED_ROUTE_END_ITERATION = 2
+# The router runs to its own end. Antennas are left to sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
