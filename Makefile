@@ -113,9 +113,15 @@ route-%: grt-%
 	$(call stage,$*,route) "build/$*/grt.stamp $(call settings,$*) flow/lib/orfs.mk" \
 	  $(call orfs,$*) do-detail-route
 
+# Timing repair on the extracted routed wires, the changed nets routed again
+repair-%: route-%
+	$(call stage,$*,repair) "build/$*/route.stamp $(call settings,$*) flow/lib/repair_routed.tcl \
+	  flow/lib/global_route_layers.tcl $(call sdc,$*)" \
+	  $(call run_tcl,$*,repair_routed.tcl)
+
 # Extraction, final report and GDS, then the report at each corner
-final-%: route-%
-	$(call stage,$*,final) "build/$*/route.stamp $(call settings,$*) flow/lib/orfs.mk" \
+final-%: repair-%
+	$(call stage,$*,final) "build/$*/repair.stamp $(call settings,$*) flow/lib/orfs.mk" \
 	  $(call orfs,$*) do-final-gds
 	$(call after_stage,$*,final,report,$(call run_tcl,$*,report_final.tcl))
 
