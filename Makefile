@@ -269,7 +269,7 @@ targets: $(addprefix final-,$(PARTITIONS) $(TOP)) signoff-$(TOP)
 # Every level from a clean checkout to GDS, the sign-off of each and the
 # project's own checks
 .PHONY: signoff
-signoff: flat-timing targets xcheck xcheck-spoiled \
+signoff: flat-timing targets xcheck xcheck-spoiled proof-update-hold \
   $(addprefix scan-flush-,$(PARTITIONS) $(TOP)) scan-flush-spoiled check-floorplan-spoiled
 
 # ECO of the rule-valid mask
