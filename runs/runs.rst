@@ -286,3 +286,73 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 0 router violations
      - 693
      - ``top-6.rst``
+   * - match-14g1
+     - 336cf74, rows 0 and 2 flipped (scratch)
+     - global route trial
+     - -
+     - -
+     - -
+     - 36,009
+     - -
+     - -
+     - ``match-14.rst``
+   * - match-14g2
+     - 336cf74, rows 0 and 2 flipped, straps at 10.8 um (scratch)
+     - global route trial
+     - -
+     - -
+     - -
+     - 31,929
+     - -
+     - -
+     - ``match-14.rst``
+   * - match-14g3
+     - dca2cf6, rows 0.27 um from the SRAMs, density 0.70 (scratch)
+     - global route trial
+     - -
+     - -
+     - -
+     - 5,294
+     - -
+     - -
+     - ``match-14.rst``
+   * - match-14g4
+     - as match-14g3, engine fenced into the strip (scratch)
+     - detailed placement, failed (DPL-0033)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``match-14.rst``
+   * - match-14
+     - 6099006
+     - detailed route, stopped in round 6
+     - -5.7 (flow SDC, global route)
+     - -106.5 (flow SDC)
+     - -23.8 (flow SDC, global route)
+     - 5,294
+     - 15,210 router violations after round 5
+     - 3,819 placed
+     - ``match-14.rst``
+   * - renc-7
+     - 6099006
+     - detailed route, stopped in round 8
+     - +22.9 (flow SDC, placement)
+     - 0 (flow SDC, placement)
+     - -
+     - 0
+     - 4 router violations after round 7
+     - 2,421 placed
+     - ``renc-7.rst``
+   * - top-7
+     - fd38e19, on match-13 and renc-6 (scratch)
+     - GDS with post-route repair, sign-off run whole
+     - -51.1 (sign-off, SS)
+     - -400.9 (flow SDC)
+     - -10.9 at SS, -13.4 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 703
+     - ``top-7.rst``
