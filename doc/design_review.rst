@@ -164,13 +164,13 @@ The first pass through every level to GDS and sign-off was read for faults in ro
    * - F1-1
      - The match partition's global route kept 6,062 overflow, and two detailed rounds left 18,648 router violations and 699 shorts (run match-13). The channels hold about 90% of the partition's cells in 62% of its free area, so the write registers of rows 1 and 2 (up to all 256 of slice 2) were placed in the middle strip, and their write data crossed the SRAMs on M5, where global routing counts half of the tracks.
      - high
-     - Rows start 0.27 um from an SRAM's side instead of 1.08 um, and the placement density target is 0.70 instead of 0.62, so more write registers stay in their channel. Flipping rows 1 and 2, so that the read pins of each half's two rows stand side by side, was tried and rejected: the write registers still moved to the strip, now farther from their pins, and overflow rose to 36,117. A sparser grid was rejected on IR (below). A fence for the update engine in the strip stopped detailed placement (DPL-0033).
-     - Run match-14: 5,294 overflow at global route. Zero overflow is not reached, see ``signoff/pending``.
+     - Rows start 0.27 um from an SRAM's side instead of 1.08 um, and the placement density target is 0.70 instead of 0.62, so more write registers stay in their channel. Flipping rows 1 and 2, so that the read pins of each half's two rows stand side by side, was tried and rejected: the write registers still moved to the strip, now farther from their pins, and overflow rose to 36,009. A sparser grid was rejected on IR (below). A fence for the update engine in the strip stopped detailed placement (DPL-0033).
+     - Run match-14: 5,294 overflow at global route, but the router, left to its end, fell only from 48,522 to 15,210 violations in six rounds and was stopped. Zero overflow is not reached, see ``signoff/pending``.
    * - F1-2
      - The encoder's M5 straps stood 5.4 um apart with a via stack to the rails in every row, at 0.351% drop against a 1% share (run renc-6). Its router left 2,441 violations after three rounds, mostly end-of-line keep-outs on M2 at the cells' pins.
      - medium
      - The grid is sized from the drop solved on the routed database at each pitch (plan, Power grid): 10.8 um, half a pitch in from each edge, 0.65% estimated. At 10.8 um from the stock offset the last strap did not fit and the drop was 1.03%. The match partition's grid stays at 5.4 um, because at 10.8 um its drop is 2.2 to 2.4%.
-     - Run renc-7. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge (open, offset 5.388 for the next floorplan).
+     - Run renc-7: 4 router violations after round 6, against 2,441 after round 2 in run renc-6, but the router goes on towards round 64 and the run was stopped in round 8. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge (open, offset 5.388 for the next floorplan).
    * - F1-3
      - The top's register tree stands about 865 ps deep to meet the match partitions' internal latency of about 460 ps, and with no common path each crossing pays about 85 ps of OCV (runs top-6, flat timing).
      - high
