@@ -314,3 +314,80 @@ eco-source:
 	if [ -n "$$leftovers" ]; then echo "eco-source: rejects left: $$leftovers"; exit 1; fi; \
 	echo "$$input_hash $$(copy_hash)" > $(ECO_SOURCE).stamp; \
 	echo "eco-source: $(words $(ECO_FOLDERS)) folders copied into $(ECO_SOURCE), $$(echo $$patches | wc -w) patches applied"
+
+# Physical ECO of the rule-valid mask on the routed match partition
+# The ECO runs on a copy of the frozen database in build/acl_match_eco, with
+# the patched RTL synthesized under the frozen partition's settings. Each
+# stage runs on four threads: the common settings pin the flow's own stages
+# to eight, so the thread count goes in through OPENROAD_ARGS instead.
+ECO_WORK = build/acl_match_eco
+ECO_FROZEN = $(call results,acl_match)
+ECO_RESULTS = $(ECO_WORK)/results/asap7/acl_match/base
+eco_sources = $(patsubst $(PROJECT_ROOT)/rtl/%,$(CURDIR)/$(ECO_SOURCE)/rtl/%,$(acl_match_sources)) \
+  $(CURDIR)/$(ECO_SOURCE)/rtl/acl_match_valid.sv
+
+eco_orfs = $(MAKE) -j1 --no-print-directory \
+  -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/lib/orfs.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/acl_match/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_WORK) \
+  DONT_USE_CELLS='$(or $(1),$(DONT_USE_CELLS))' \
+  OPENROAD_ARGS='-no_init -threads 4'
+
+eco_tcl = $(call eco_orfs) do-tcl TCL_SCRIPT=$(CURDIR)/flow/lib/$(1) TCL_LOG=$(basename $(1))
+
+.PHONY: eco-synth-acl_match eco-place-acl_match eco-route-acl_match eco-final-acl_match \
+  eco-count-spoiled eco-abstract-acl_match eco-signoff-acl_match
+
+# Synthesis of the patched RTL, with the frozen partition's settings
+eco-synth-acl_match: eco-source
+	$(call stage,acl_match_eco,synth) "$(eco_sources) $(call sdc,acl_match) $(call settings,acl_match)" \
+	  $(call eco_orfs,$(SYNTH_DONT_USE_CELLS)) VERILOG_FILES='$(eco_sources)' do-yosys-canonicalize do-yosys
+
+# Mask cells copied from the new netlist into the frozen database, placed in
+# the reserve and chained, and the wires of the touched nets removed
+eco-place-acl_match: eco-synth-acl_match
+	$(call stage,acl_match_eco,place) "$(ECO_FROZEN)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v $(call settings,acl_match) \
+	  flow/lib/eco_insert.tcl" \
+	  $(call eco_tcl,eco_insert.tcl) ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
+	  ECO_NETLIST=$(CURDIR)/$(ECO_RESULTS)/1_2_yosys.v
+
+# Repair with the frozen logic held, legalization with the unchanged cells
+# locked and a global route, then detailed route of the nets without wires
+# and fill
+eco-route-acl_match: eco-place-acl_match
+	$(call stage,acl_match_eco,repair) "$(ECO_WORK)/place.stamp $(call sdc,acl_match) $(call settings,acl_match) \
+	  flow/lib/eco_repair.tcl flow/lib/global_route_layers.tcl flow/lib/clock_wire.tcl" \
+	  $(call eco_tcl,eco_repair.tcl)
+	$(call stage,acl_match_eco,route) "$(ECO_WORK)/repair.stamp $(call settings,acl_match) flow/lib/eco_route.tcl" \
+	  $(call eco_tcl,eco_route.tcl)
+
+# Extraction, final report and GDS of the ECO database, its report at each
+# corner and its instance changes against the frozen database
+eco_count = ECO_FROZEN_ODB=$(ECO_FROZEN)/6_final.odb ECO_ODB=$(1) \
+  openroad -threads 4 -exit -no_init flow/lib/eco_count.tcl
+
+eco-final-acl_match: eco-route-acl_match
+	$(call stage,acl_match_eco,final) "$(ECO_WORK)/route.stamp $(call settings,acl_match) flow/lib/orfs.mk" \
+	  $(call eco_orfs) do-final-gds
+	$(call after_stage,acl_match_eco,final,report,$(call eco_tcl,report_final.tcl))
+	$(call after_stage,acl_match_eco,final,count,ECO_COUNT_REPORT=$(ECO_WORK)/reports/asap7/acl_match/base/eco_count.txt \
+	  $(call eco_count,$(ECO_RESULTS)/6_final.odb))
+
+# The count must reject a copy with an eighth of its cells moved
+eco-count-spoiled: eco-final-acl_match
+	mkdir -p $(ECO_WORK)/check
+	ECO_ODB=$(ECO_RESULTS)/6_final.odb OUT=$(ECO_WORK)/check/spoiled_6_final.odb \
+	  openroad -threads 4 -exit -no_init flow/lib/eco_spoil.tcl
+	$(call eco_count,$(ECO_WORK)/check/spoiled_6_final.odb) > $(ECO_WORK)/check/spoiled_count.log 2>&1 || true
+	cat $(ECO_WORK)/check/spoiled_count.log
+	grep -q "Count: FAIL more than" $(ECO_WORK)/check/spoiled_count.log || { echo "eco_count passed the spoiled copy"; exit 1; }
+	echo "eco_count rejected the spoiled copy, as it must"
+
+# Views of the ECO partition, one corner a session
+eco-abstract-acl_match: eco-final-acl_match
+	$(call stage,acl_match_eco,abstract) "$(ECO_WORK)/final.stamp $(call sdc,acl_match) flow/lib/orfs.mk flow/lib/views.tcl" \
+	  $(call eco_orfs) do-views VIEWS_DIR=$(CURDIR)/$(ECO_WORK)/views
+
+# Layout sign-off of the ECO database
+eco-signoff-acl_match: eco-final-acl_match
+	signoff run signoff/acl_match_eco.toml -j 4 --out build/eco/signoff_layout --only frozen,placement,routing,slack

@@ -1,0 +1,63 @@
+# Rule-valid mask detailed route
+
+set_thread_count 4
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_2_repair.odb
+set_thread_count 4
+read_sdc $::env(RESULTS_DIR)/eco_2_repair.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [$net getTermCount] > 1 } {
+    incr unrouted
+  }
+}
+puts "ECO: $unrouted nets to route, every other net keeps its wires"
+
+# Route the nets without wires, then repair around them
+# On a routed block the router's rounds 0 to 2 route only the nets without
+# wires and keep every other wire fixed. Those rounds left 52,272 violations
+# here against the frozen route's 18,648, so one round of ordinary repair
+# follows them, which may move frozen wires near a violation. The flow's
+# DETAILED_ROUTE_END_ITERATION does not reach a do-tcl session (it reads 64
+# there), so the last round is given here.
+# A pin that the router finds without access stops it (DRT-1231), on nets
+# that the change did not touch. Those nets lose their wires and the route
+# runs again.
+set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 3 -or_seed $::env(OR_SEED) -verbose 1]
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$arguments } message]
+  set log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if { $attempt >= 3 || [llength $pins] == 0 } {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      error "Pin $pin without access belongs to no net"
+    }
+    set net [$iterm getNet]
+    puts "ECO: $pin has no access point, wires of [$net getName] removed"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Fill the rows, as the frozen flow does after routing
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+puts "ECO: wrote $::env(RESULTS_DIR)/5_route.odb"
