@@ -356,3 +356,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 0 router violations
      - 703
      - ``top-7.rst``
+   * - eco-1
+     - 8e625d1, on match-13
+     - ECO to GDS, sign-off of frozen, placement, routing and slack
+     - -114.7 (sign-off, SS)
+     - -83,110 (sign-off)
+     - -37.7 at FF (sign-off)
+     - -
+     - 32,443 router violations
+     - 1,034 cells added
+     - ``eco-1.rst``
