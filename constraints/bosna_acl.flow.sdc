@@ -19,9 +19,13 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # Clock the asynchronous reset inputs for the flow
 # The flow's timer wants an input delay on each input and does not count the
 # set_max_delay from the port, which sign-off accepts as the reset's bound. A
-# zero delay on the reset's own clock leaves that bound the only limit.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# zero delay at the clock's source leaves that bound the only limit. Counted
+# from a register's clock pin instead, the delay put rst_n 170 ps over the
+# bound in the flow's reports (run top-7), which sign-off does not see, and
+# post-route repair spent its effort there. Hold from these ports is cut in
+# the functional constraints.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Hold the partitions' scan outputs low for the flow
 # The partitions' views are written in mode func, where their scan ports are

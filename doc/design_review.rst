@@ -170,7 +170,7 @@ The first pass through every level to GDS and sign-off was read for faults in ro
      - The encoder's M5 straps stood 5.4 um apart with a via stack to the rails in every row, at 0.351% drop against a 1% share (run renc-6). Its router left 2,441 violations after three rounds, mostly end-of-line keep-outs on M2 at the cells' pins.
      - medium
      - The grid is sized from the drop solved on the routed database at each pitch (plan, Power grid): 10.8 um, half a pitch in from each edge, 0.65% estimated. At 10.8 um from the stock offset the last strap did not fit and the drop was 1.03%. The match partition's grid stays at 5.4 um, because at 10.8 um its drop is 2.2 to 2.4%.
-     - Run renc-7: 4 router violations after round 6, against 2,441 after round 2 in run renc-6, but the router goes on towards round 64 and the run was stopped in round 8. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge (open, offset 5.388 for the next floorplan).
+     - Run renc-7: 4 router violations after round 6, against 2,441 after round 2 in run renc-6, but the router goes on towards round 64 and the run was stopped in round 8. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge. The offset is now 5.388 um, not yet run.
    * - F1-3
      - The top's register tree stands about 865 ps deep to meet the match partitions' internal latency of about 460 ps, and with no common path each crossing pays about 85 ps of OCV (runs top-6, flat timing).
      - high

@@ -64,6 +64,6 @@ records. The run has no routed database.
 
 The grid's straps stand 0.012 um off the M5 tracks, because 5.4 um from the
 core's edge is not a whole number of M5 pitches (design review, F1-2). The
-next run puts them at 5.388 um and stops the router after round 7, with the
+next run puts them at 5.388 um and stops the router after round 10, with the
 post-route repair stage to clear what it leaves. Not run: the final stage,
 sign-off and the scan flush.

@@ -79,4 +79,25 @@ much setup as it gains hold: the encoder's request pins have 16 ps of setup
 left at SS. They come from the depth of the register tree (about 770 ps at
 SS), which still has no common path with the port paths (design review,
 F1-3). The setup miss into the tag line's clock gate is the same as in run
-top-6. Not run: flat timing on these databases and the top's scan flush.
+top-6.
+
+Flat timing on these databases (``scripts/flat_timing.sh -t
+build/signoff/bosna_acl_top7``), against runs top-6, match-13 and renc-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - top-6
+     - top-7
+   * - func SS setup, hold (ps)
+     - -145.4, -105.4
+     - -86.8 (inside the match partitions), -58.9 (request ports into the encoder)
+   * - func FF hold (ps)
+     - -47.6
+     - -36.6 (inside the match partitions)
+   * - shift SS and FF hold (ps)
+     - -89.2, -38.9
+     - -31.3, -17.9
+
+Not run: the top's scan flush on this database.

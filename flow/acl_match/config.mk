@@ -65,5 +65,8 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.0 M6 0.15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# The router runs to its own end. Antennas are left to sign-off.
+# The router stops after round 8 and leaves antennas to sign-off. In run
+# match-14 it fell from 48,522 to 15,210 violations in six rounds, by less
+# than a tenth a round from round 3 on, so more rounds do not close the route.
+export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -51,5 +51,9 @@ export SLEW_MARGIN = 20
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Detailed routing
-# The router runs to its own end. Antennas are left to sign-off.
+# The router stops after round 10 and leaves antennas to sign-off. In run
+# renc-7 it reached 4 violations in round 6 and then went on with the same
+# four towards its 64th round. The repair stage routes the block again after
+# it.
+export DETAILED_ROUTE_END_ITERATION = 10
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

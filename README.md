@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-7](runs/bosna_acl_route.png)
 
-The design is not signed off. Every level has a routed database and a GDS, and the sign-off command has been run whole on each (runs match-13 and renc-6 at commit 26c2ca3, top-7 at fd38e19 on those partitions), as has flat timing across the hierarchy. The partitions' layouts are not clean, because their detailed routers do not finish: the match partition's router stood at 15,210 violations after six rounds and the encoder's at 4 after seven rounds, when both runs were stopped (runs match-14 and renc-7), so the routed partitions are still those of runs match-13 and renc-6. The top routes clean, and its post-route repair stage brings its hold misses to about -14 ps. Flat timing misses by 86.7 ps inside the match partition, and the update operands meet over their two cycles. `signoff/pending` lists every open item with its figure.
+The design is not signed off. Every level has a routed database and a GDS, and the sign-off command has been run whole on each (runs match-13 and renc-6 at commit 26c2ca3, top-7 at fd38e19 on those partitions), as has flat timing across the hierarchy. The partitions' layouts are not clean, because their detailed routers do not finish: the match partition's router stood at 15,210 violations after six rounds and the encoder's at 4 after seven rounds, when both runs were stopped (runs match-14 and renc-7), so the routed partitions are still those of runs match-13 and renc-6. The top routes clean, and its post-route repair stage brings its hold misses to about -14 ps. Flat timing misses setup by 86.8 ps inside the match partition and hold by 58.9 ps on the request paths into the encoder, and the update operands meet over their two cycles. `signoff/pending` lists every open item with its figure.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -89.9 ps (`acl_match`), -29.8 ps (`acl_renc`), -51.1 ps (top); flat across the levels -86.7 ps | match-13 and renc-6 (26c2ca3), top-7 (fd38e19); flat on top-6 with the constraints of 8b6699d |
-| Hold at FF | met | sign-off: -36.1 ps (`acl_match`), +8.0 ps (`acl_renc`), -13.4 ps (top, -10.9 ps at SS); flat -47.6 ps | match-13 and renc-6 (26c2ca3), top-7 (fd38e19); flat on top-6 |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -89.9 ps (`acl_match`), -29.8 ps (`acl_renc`), -51.1 ps (top); flat across the levels -86.8 ps | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), flat on top-7 |
+| Hold at FF | met | sign-off: -36.1 ps (`acl_match`), +8.0 ps (`acl_renc`), -13.4 ps (top, -10.9 ps at SS); flat -36.6 ps (-58.9 ps at SS) | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), flat on top-7 |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-13 (26c2ca3) |
 | Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-13 (26c2ca3) |
 | Match utilization at first placement | 52% | 52.7% placed | match-14 (6099006) |
