@@ -67,7 +67,21 @@ The sign-off command does not trace scan chains, time the hierarchy flat or meas
      - Reads the routed netlists of all three levels and their extracted parasitics (each match instance by its path) in OpenSTA, one session per mode and corner, and reports setup and hold in modes func and shift at SS and FF. It fails when more than 8 drivers with a load have no parasitics, and counts drivers without a load (dummy clock loads, unread inputs) apart.
      - A missing SPEF, a wrong partition netlist and a tightened clock, run by hand
 
+   * - Update-operand proof
+     - ``proof-update-hold``
+     - Proves with SymbiYosys (k-induction, Yices) on the bridge alone, from any state and under any reset, that ``upd_wdata`` did not change at the edge before any edge that can load a match partition's operand register, which is what the two-cycle multicycle path through ``u_match*/upd_wdata*`` needs. A cover shows an operand load reached after a core reset. It runs in CI.
+     - A bridge that raises ``upd_wr`` in the copy cycle, or copies one cycle late, run by hand
+   * - Route maps
+     - none, ``scripts/route_map.py``
+     - Draws a router or global-route report as heat maps by layer or direction for the run records.
+     - A report with no markers, run by hand
+
 The four-state check covers reset and idle behaviour only, and data outputs are not checked, since data registers are not reset. The flush uses zero-delay models, so it proves connection and order, not shift timing, which the sign-off timing of mode shift covers.
+
+Late change
+-----------
+
+The rule-valid mask is tested on the patched sources that ``make eco-source`` writes. The reference model gains the two opcodes, the mask and its clearing at a core reset, and the generator validates each rule just before it is inserted, so that the frozen lookup files stay as they were except where the specification changes them (``core_reset``). New cases in ``busy_start``, ``core_reset`` and ``rule_fill`` check a rule loaded with its bit clear under traffic, INVALIDATE while lookups hit the rule, the bracket of INVALIDATE, INSERT and VALIDATE with a start refused while busy, and a core reset with rules hitting. At the top a timed start is checked against the bounds of its APB transfer. A partition bench (``tb/acl_match_valid_tb.sv``) checks every local hit against the exact edges of the interface page. Run with ``signoff/acl_match_eco.toml`` and ``signoff/bosna_acl_eco.toml`` limited to bench, coverage and mutants: all runs pass, lines and branches are covered in full, and the mutant draws catch 30 of 30 and 20 of 20 in the partition and 29 of 30 and 20 of 20 at the top. The exact edges, the busy guard on the two opcodes and an operand written at the start's own edge are checked by the partition bench only, and at the top only one rule in each group of 16 is checked after a reset.
 
 Known weaknesses
 ----------------
