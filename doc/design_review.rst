@@ -192,4 +192,4 @@ The first pass through every level to GDS and sign-off was read for faults in ro
      - Every flow stage runs on a thread count fixed in the level's settings (eight, six for the encoder, which is built beside the match partition), whatever the command line asks.
      - Runs match-14 and renc-7, each built from synthesis in one ``make`` call.
 
-The changes of F1-1, F1-2 and F1-4 were read by a reviewer who had no part in them. It found the exception's proof and its coverage of the four instances, the rule register, refused and back-to-back transfers and both resets sound, and the 0.27 um row start clear of every M1 to M4 spacing rule. Its findings were the exception's comment, which gave the wrong reason for the flow constraints (mended), the operand slew (F1-4), the strap offset (F1-2), and the match partition's drop with longer open rail ends: solved again on the placement of run match-14, it is 0.50% on VDD and 0.49% on VSS, an estimate with the powers of run match-13.
+The changes of F1-1, F1-2 and F1-4 were reviewed the same way, by one reading that had no part in making them. It found the exception's proof and its coverage of the four instances, the rule register, refused and back-to-back transfers and both resets sound, and the 0.27 um row start clear of every M1 to M4 spacing rule. Its findings were the exception's comment, which gave the wrong reason for the flow constraints (mended), the operand slew (F1-4), the strap offset (F1-2), and the match partition's drop with longer open rail ends: solved again on the placement of run match-14, it is 0.50% on VDD and 0.49% on VSS, an estimate with the powers of run match-13.
