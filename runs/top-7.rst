@@ -28,8 +28,11 @@ both corners, and routes only the changed nets again:
 The setup figure of the flow's constraints is not a sign-off miss: there the
 input delay of ``rst_n`` counts from the mean register clock (about 816 ps)
 against its 800 ps bound, which sign-off times with ``set_max_delay`` alone.
-The stage still spends effort on it, and the flow constraints are to time
-``rst_n`` from the clock's source instead.
+The stage still spent its effort there. The flow constraints now time
+``rst_n`` from the clock's source (commit 7be0400). Read again with them, the
+same routed database has 646 ps to spare from ``rst_n`` to the reset
+synchronizer, and the flow's worst setup is -50.4 ps, on the at-speed scan
+link into ``g_tag[0].tag_q[9]``, which only the flow times.
 
 .. code-block:: text
 
