@@ -116,7 +116,7 @@ route-%: grt-%
 # Timing repair on the extracted routed wires, the changed nets routed again
 repair-%: route-%
 	$(call stage,$*,repair) "build/$*/route.stamp $(call settings,$*) flow/lib/repair_routed.tcl \
-	  flow/lib/global_route_layers.tcl $(call sdc,$*)" \
+	  flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl $(call sdc,$*)" \
 	  $(call run_tcl,$*,repair_routed.tcl)
 
 # Extraction, final report and GDS, then the report at each corner
@@ -347,7 +347,7 @@ eco-synth-acl_match: eco-source
 # the reserve and chained, and the wires of the touched nets removed
 eco-place-acl_match: eco-synth-acl_match
 	$(call stage,acl_match_eco,place) "$(ECO_FROZEN)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v $(call settings,acl_match) \
-	  flow/lib/eco_insert.tcl" \
+	  flow/lib/eco_insert.tcl flow/lib/net_changes.tcl" \
 	  $(call eco_tcl,eco_insert.tcl) ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \
 	  ECO_NETLIST=$(CURDIR)/$(ECO_RESULTS)/1_2_yosys.v
 
@@ -356,9 +356,9 @@ eco-place-acl_match: eco-synth-acl_match
 # and fill
 eco-route-acl_match: eco-place-acl_match
 	$(call stage,acl_match_eco,repair) "$(ECO_WORK)/place.stamp $(call sdc,acl_match) $(call settings,acl_match) \
-	  flow/lib/eco_repair.tcl flow/lib/global_route_layers.tcl flow/lib/clock_wire.tcl" \
+	  flow/lib/eco_repair.tcl flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl flow/lib/clock_wire.tcl" \
 	  $(call eco_tcl,eco_repair.tcl)
-	$(call stage,acl_match_eco,route) "$(ECO_WORK)/repair.stamp $(call settings,acl_match) flow/lib/eco_route.tcl" \
+	$(call stage,acl_match_eco,route) "$(ECO_WORK)/repair.stamp $(call settings,acl_match) flow/lib/eco_route.tcl flow/lib/net_changes.tcl" \
 	  $(call eco_tcl,eco_route.tcl)
 
 # Extraction, final report and GDS of the ECO database, its report at each

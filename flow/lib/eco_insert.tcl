@@ -170,18 +170,7 @@ proc walk_chain { port } {
   return $flops
 }
 
-# Describe a net by its pins, their places and their cells
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source $::env(FLOW_LIB)/net_changes.tcl
 
 # Find the reserved area from its placement blockages
 set blockages [$block getBlockages]
@@ -208,12 +197,7 @@ puts [format "ECO: reserved area %.1f um2 in %d blockages, (%.3f %.3f) to (%.3f 
   {*}[lmap value $reserve { expr { double($value) / $dbu } }]]
 
 # Note every net's pins and every frozen instance before the change
-set signatures [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
+set signatures [net_signatures $block]
 set frozen [dict create]
 foreach inst [$block getInsts] {
   dict set frozen [$inst getName] 1
@@ -663,19 +647,7 @@ if { $on_chains != $flop_count } {
 puts "ECO: all $flop_count flops on [dict size $chains] chains"
 
 # Remove the wires of every net whose pins changed or moved
-set touched {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $signatures $name] || [dict get $signatures $name] != [net_signature $net] } {
-    lappend touched $name
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set touched [clear_changed_wires $block $signatures]
 set channel [open $::env(RESULTS_DIR)/eco_touched_place.txt w]
 puts $channel [join $touched "\n"]
 close $channel

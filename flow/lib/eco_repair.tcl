@@ -19,17 +19,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source $::env(FLOW_LIB)/net_changes.tcl
 
 proc report_corners { label } {
   foreach corner $::env(CORNERS) {
@@ -44,12 +34,7 @@ proc report_corners { label } {
 }
 
 # Note every net's pins and every cell's master before repair
-set signatures [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
+set signatures [net_signatures $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -223,19 +208,7 @@ if { [llength $hold_cut] > 0 } {
 legalize "after hold repair"
 
 # Remove the wires of every net whose pins changed or moved
-set rerouted {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  if { ![dict exists $signatures $name] || [dict get $signatures $name] != [net_signature $net] } {
-    lappend rerouted $name
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+set rerouted [clear_changed_wires $block $signatures]
 set channel [open $::env(RESULTS_DIR)/eco_touched_repair.txt w]
 puts $channel [join $rerouted "\n"]
 close $channel

@@ -3,8 +3,8 @@
 set_thread_count 4
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_LIB)/net_changes.tcl
 read_db $::env(RESULTS_DIR)/eco_2_repair.odb
-set_thread_count 4
 read_sdc $::env(RESULTS_DIR)/eco_2_repair.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -47,9 +47,7 @@ for { set attempt 1 } { 1 } { incr attempt } {
     }
     set net [$iterm getNet]
     puts "ECO: $pin has no access point, wires of [$net getName] removed"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+    destroy_wire $net
   }
 }
 

@@ -75,26 +75,7 @@ proc report_ends { } {
   }
 }
 
-# Describe a net by its pins, their cells' places and masters
-proc net_signature { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
-      [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-# Remove a net's wires
-proc destroy_wire { net } {
-  if { [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+source $::env(FLOW_LIB)/net_changes.tcl
 
 # Run a command with its messages kept
 # An OpenROAD error reaches Tcl with its number alone, so the message that
@@ -247,12 +228,7 @@ proc repair_routed { } {
   step "$fillers fillers removed"
 
   # Note every net's pins and every cell's master before repair
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] } {
-      dict set signatures [$net getName] [net_signature $net]
-    }
-  }
+  set signatures [net_signatures $block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -330,17 +306,7 @@ proc repair_routed { } {
   check_placement -verbose
 
   # Remove the wires of every net whose pins changed or moved
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set name [$net getName]
-    if { ![dict exists $signatures $name] || [dict get $signatures $name] != [net_signature $net] } {
-      destroy_wire $net
-      incr rerouted
-    }
-  }
+  set rerouted [llength [clear_changed_wires $block $signatures]]
   step "$rerouted nets changed, their wires removed"
 
   # Route the changed nets globally
