@@ -23,8 +23,8 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 | SLVT share | at most 25% of cells | 2.0% (`acl_match`), 1.2% (`acl_renc`), 5.0% (top) | match-13 and renc-6 (26c2ca3), top-7 (fd38e19) |
 | Match routing in M1 to M6 | routes | global route overflow 5,294, kept; 15,210 violations after six detailed rounds, stopped | match-14 (6099006) |
 | Encoder routing | routes | 4 violations after seven detailed rounds, stopped; 2,441 in the routed database | renc-7 (6099006), renc-6 (26c2ca3) |
-| Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,145 (`acl_match`), 4,468 (`acl_renc`), 236,546 (top) um2 | match-13, renc-6, top-7 |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.685% VDD (`acl_match`, 58.8 mW), 0.351% VDD (`acl_renc`, 3.4 mW), 0.95% (top grid, against its 2%); encoder at its 10.8 um grid 0.65% and match placement of run match-14 0.50%, solved outside sign-off; SRAM power from the typical view, so estimates | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), renc-7 and match-14 |
+| Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,145 (`acl_match`), 4,468 (`acl_renc`), 236,546 (top) um2 | match-13 and renc-6 (26c2ca3), top-7 (fd38e19) |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.685% VDD (`acl_match`, 58.8 mW), 0.351% VDD (`acl_renc`, 3.4 mW), 0.95% (top grid, against its 2%); encoder at its 10.8 um grid 0.65% and match placement of run match-14 0.50%, solved outside sign-off; SRAM power from the typical view, so estimates | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), renc-7 and match-14 (6099006) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
 
@@ -32,7 +32,7 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO on the routed match partition is not yet signed off.
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-13 it added 1,034 cells and moved or removed 0.07% of the frozen ones, and left 32,443 router violations and -114.7 ps of setup (run eco-1, 8e625d1).
 
 ## Size and outlines
 
@@ -53,7 +53,7 @@ The project needs the machine's EDA tools on `PATH`: OpenROAD and the OpenROAD f
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage at every level, the four-state reset check, the match partition through placement with its floorplan, chain and scan flush checks and their spoiled inputs, and the early sign-off of every level |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off run of each, flat timing, the targets script, the scan flush of every level and the four-state check |
+| `make signoff` | Every level from a clean checkout to GDS, the sign-off run of each, flat timing, the targets script, the scan flush of every level, the four-state check and the update-operand proof |
 | `make final-LEVEL` | One level to GDS (also `cts-`, `grt-`, `route-`, and `repair-`, the timing and slew repair on the routed database) |
 | `make proof-update-hold` | The formal proof that the update operands may be timed over two cycles |
 | `make eco-source` | The late change's sources: the tree copied into `build/eco/source` with the patches under `eco/` applied |
