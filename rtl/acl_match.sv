@@ -118,11 +118,11 @@ module acl_match (
 
   // AND the sixteen read words as a tree that follows the floorplan
   // Slices 2p and 2p+1 face each other across a channel, slices 0 to 7 stand
-  // in the west channel and 8 to 15 in the east one, and rows 0 and 1 lie
-  // below the middle strip, rows 2 and 3 above it. Each level joins
-  // neighbours, so no partial word crosses more than one row, and the two
-  // channels meet only in the strip. The levels are kept, because synthesis
-  // would otherwise re-associate the AND with no regard for where the SRAMs are.
+  // in the west channel and 8 to 15 in the east one, and rows 0 and 1, like
+  // rows 2 and 3, put their read pins side by side. Each level joins
+  // neighbours, so the pairs and half channels form where two rows meet, and
+  // the two channels meet only in the middle strip. The levels are kept, because
+  // synthesis would otherwise re-associate the AND with no regard for the SRAMs.
   for (genvar p = 0; p < 8; p++) begin : g_pair
     assign pair_match[p] = read_word[2*p] & read_word[2*p+1];
   end

@@ -265,18 +265,85 @@ if { $level == "acl_match" } {
   if { [llength $columns] != 4 } {
     fail "SRAMs stand in [llength $columns] columns, not 4"
   } else {
-    set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+    set rows {}
+    foreach inst $macros {
+      lappend rows [[$inst getBBox] yMin]
+    }
+    set rows [lsort -integer -unique $rows]
+    if { [llength $rows] != 4 } {
+      fail "SRAMs stand in [llength $rows] rows, not 4"
+    }
     foreach inst $macros {
       set column [lsearch $columns [[$inst getBBox] xMin]]
+      set row [lsearch $rows [[$inst getBBox] yMin]]
       set want [lindex {MY R0 MY R0} $column]
-      if { [[$inst getBBox] yMax] <= $middle } {
+      if { $row % 2 == 0 } {
         set want [lindex {R180 MX R180 MX} $column]
       }
       if { [$inst getOrient] != $want } {
-        fail "SRAM [$inst getName] in column $column has orientation [$inst getOrient], not $want"
+        fail "SRAM [$inst getName] in column $column row $row has orientation [$inst getOrient], not $want"
       }
     }
-    pass "16 SRAMs in four columns, columns 0 and 2 mirrored, the lower rows flipped"
+    pass "16 SRAMs in four columns and rows, columns 0 and 2 mirrored, rows 0 and 2 flipped"
+  }
+
+  # Check the M5 straps against the SRAM pin edges and the pins
+  # Every M4 pin stub turns to M3 or M5 within half a micron of its SRAM on
+  # the channel side, and a pin under a strap has no way in on M5.
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [[$box getTechLayer] getName] == "M5" } {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set straps [lsort -unique $straps]
+  if { [llength $straps] == 0 } {
+    fail "no M5 straps found"
+  }
+  set clearance [expr { round(0.5 * $dbu) }]
+  set crowded 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if { [$inst getOrient] == "MY" || [$inst getOrient] == "R180" } {
+      set channel [list [$box xMax] [expr { [$box xMax] + $clearance }]]
+    } else {
+      set channel [list [expr { [$box xMin] - $clearance }] [$box xMin]]
+    }
+    set edge [lindex $channel [expr { [$inst getOrient] == "MY" || [$inst getOrient] == "R180" ? 0 : 1 }]]
+    foreach strap $straps {
+      if { [lindex $strap 1] > [lindex $channel 0] && [lindex $strap 0] < [lindex $channel 1] } {
+        incr crowded
+        fail [format "M5 strap %.3f-%.3f within 0.5 um of the pin edge of [$inst getName] at %.3f" \
+          [microns [lindex $strap 0]] [microns [lindex $strap 1]] [microns $edge]]
+        break
+      }
+    }
+  }
+  if { $crowded == 0 } {
+    pass "no M5 strap within 0.5 um of an SRAM pin edge"
+  }
+  set covered 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] == "POWER" || [$bterm getSigType] == "GROUND" } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        foreach strap $straps {
+          if { [$box xMax] + round(0.064 * $dbu) > [lindex $strap 0] && [$box xMin] - round(0.064 * $dbu) < [lindex $strap 1] } {
+            incr covered
+            fail "pin [$bterm getName] lies within 0.064 um of an M5 strap"
+          }
+        }
+      }
+    }
+  }
+  if { $covered == 0 } {
+    pass "no pin within 0.064 um of an M5 strap"
   }
 
   # Check the area kept free for the late change

@@ -12,6 +12,13 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/acl_match.flow.sdc
 # The outline is derived from the synthesized cell area at this utilization
 # (cell area over the core less the SRAM footprints).
 export UTILIZATION = 0.52
+# Each channel carries the 512 read-to-write wires of a facing pair past the
+# gap between the pin bands, against about 600 vertical tracks on M3 and M5 at
+# this width, net of the straps. The strip's 11.7 um then hold its logic and
+# the reserve at about the channels' density.
+export CHANNEL_WIDTH = 13.2
+# The outline's goal in the limits
+export DIE_AREA_MAX = 32200
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
@@ -24,10 +31,8 @@ export MACRO_ROWS_HALO_X = 0.27
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
-# The channels hold the write registers, the write-data logic and the AND
-# tree, about 75% of their area, while the middle strip holds a third of that.
-# At a target density of 0.62 the placer moved the write registers of rows 1
-# and 2 into the strip, and their write data then crossed the SRAMs on M5.
+# At a target density of 0.62 the placer moved write registers out of the
+# channels, and their write data then crossed the SRAMs on M5.
 export PLACE_DENSITY = 0.70
 
 # Clock tree
@@ -58,15 +63,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 # The router already halves M5 over the SRAMs, whose M4 obstruction makes M5 a
 # transition layer for its wide M4-M5 via, so M5 keeps its whole capacity.
 export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.0 M6 0.15
-# With M5 halved over the SRAMs, global routing still reads about 6,000
-# overflow after ten rounds, most of it over the SRAMs where the detailed
-# router has twice the tracks, so the guides are kept and detailed routing
-# decides. The stage runs flow/lib/global_route_kept.tcl (see the Makefile).
+# Global routing can end with overflow at the pin bands beside the SRAMs,
+# where it halves M5 and the detailed router has the whole layer, so the
+# guides are kept and detailed routing decides. The stage runs
+# flow/lib/global_route_kept.tcl (see the Makefile).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# The router stops after round 8 and leaves antennas to sign-off. In run
-# match-14 it fell from 48,522 to 15,210 violations in six rounds, by less
-# than a tenth a round from round 3 on, so more rounds do not close the route.
-export DETAILED_ROUTE_END_ITERATION = 8
+# The router stops after round 12 and leaves antennas to sign-off, so that a
+# route held on a few violations does not go on to its 64th round. The repair
+# stage routes the block again after it.
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -8,30 +8,35 @@ set height [expr { double([$die yMax]) / $dbu }]
 set ram [[ord::get_db] findMaster $::env(SLICE_RAM)]
 set ram_width [expr { double([$ram getWidth]) / $dbu }]
 set ram_height [expr { double([$ram getHeight]) / $dbu }]
-set channel [expr { ($width - 4 * $ram_width) / 2 }]
 set site_width 0.054
 
 # Columns on the site grid
 # All SRAM pins are on its left edge. Columns 0 and 2 are mirrored, so that
-# each pair of columns faces its channel, and columns 1 and 2 stand back to back.
+# each pair of columns faces its channel. The middle strip lies between
+# columns 1 and 2, whose backs face it.
+set channel $::env(CHANNEL_WIDTH)
+set east_x [expr { floor(($width - $ram_width) / $site_width) * $site_width }]
 set column_x [list \
   0.0 \
-  [expr { round(($ram_width + $channel) / $site_width) * $site_width }]]
-lappend column_x [expr { ceil(([lindex $column_x 1] + $ram_width) / $site_width) * $site_width }]
-lappend column_x [expr { floor(($width - $ram_width) / $site_width) * $site_width }]
+  [expr { round(($ram_width + $channel) / $site_width) * $site_width }] \
+  [expr { floor(($east_x - $channel - $ram_width) / $site_width) * $site_width }] \
+  $east_x]
 set column_orient {MY R0 MY R0}
 
-# Rows at the south and north edges
-# Rows 0 and 1 are flipped, so that the read pins of rows 1 and 2 face the
-# middle strip where the AND tree ends. Flipped, the pins fall half an M4 pitch
-# off the tracks, so those rows are raised by 0.024 um. The outline is a
-# multiple of the M4 pitch.
+# Rows in two flipped and unflipped pairs
+# Rows 0 and 2 are flipped, so that rows 0 and 1 put their read pins side by
+# side at the SRAMs' common edge, as do rows 2 and 3. The pair and half AND
+# levels meet there, and each half word then crosses the SRAM beside the strip
+# on M6. The read-to-write wiring stays inside each row. Flipped, the pins fall
+# half an M4 pitch off the tracks, so flipped rows stand 0.024 um off the
+# others. The north row sits flush with the edge.
 set flipped_orient {R180 MX R180 MX}
+set row_flipped {1 0 1 0}
 set track_offset 0.024
 set row_y [list \
   $track_offset \
-  [expr { $ram_height + $track_offset }] \
-  [expr { $height - 2 * $ram_height }] \
+  [expr { $ram_height + 2 * $track_offset }] \
+  [expr { $height - 2 * $ram_height - $track_offset }] \
   [expr { $height - $ram_height }]]
 
 # Place slice s
@@ -49,7 +54,7 @@ foreach inst [$block getInsts] {
   set column [expr { 2 * ($slice / 8) + $slice % 2 }]
   set row [expr { ($slice % 8) / 2 }]
   set orient [lindex $column_orient $column]
-  if { $row < 2 } {
+  if { [lindex $row_flipped $row] } {
     set orient [lindex $flipped_orient $column]
   }
   place_macro -macro_name [$inst getName] \

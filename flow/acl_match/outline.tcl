@@ -1,15 +1,12 @@
 # Match partition outline
 
 # The sixteen slice SRAMs stand in four columns of four. Columns 0 and 1 face
-# each other across a channel, as do columns 2 and 3, and columns 1 and 2 stand
-# back to back. A strip across the middle holds the match vector, the priority
-# encoder and the update engine. The strip keeps its minimum height and the
-# two channels take the rest of the free area that the utilization asks for.
-# A channel holds the write registers and the first AND levels of a facing
-# pair, and narrower than 11 um it overfills, so it is never made narrower. The
-# utilization then comes out below its target.
-set strip_min 17.0
-set channel_min 11.0
+# each other across a channel, as do columns 2 and 3, and a strip between
+# columns 1 and 2 holds the last AND level, the match vector, the priority
+# encoder and the update engine. The rows of SRAMs stack with no strip
+# between them. The channels have a set width and the strip takes the rest of
+# the free area that the utilization asks for, but never less than its minimum.
+set strip_min 10.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -41,17 +38,23 @@ set free_area [expr { $scan_cell_area / $::env(UTILIZATION) }]
 # Round the height up to 2.16 um, a multiple of both the row height and the M4
 # pitch, so that the upper SRAMs sit flush with the north edge with their pins
 # on track
+# Flipped rows stand half an M4 pitch off the unflipped ones, which costs
+# three half pitches over the stack.
 set height_step 2.16
-set height [expr { 4 * $ram_height + $strip_min }]
+set height [expr { 4 * $ram_height + 3 * 0.024 }]
 set height [expr { ceil($height / $height_step - 1e-6) * $height_step }]
 
 # Solve the channel width for the free area and round the width to the site
 set site_width 0.054
 set width [expr { ($free_area + 16 * $ram_width * $ram_height) / $height }]
-set width [expr { max($width, 4 * $ram_width + 2 * $channel_min) }]
+set channel $::env(CHANNEL_WIDTH)
+set width [expr { max($width, 4 * $ram_width + 2 * $channel + $strip_min) }]
 set width [expr { ceil($width / $site_width) * $site_width }]
-set channel [expr { ($width - 4 * $ram_width) / 2 }]
-set strip [expr { $height - 4 * $ram_height }]
+set strip [expr { $width - 4 * $ram_width - 2 * $channel }]
+if { $width * $height > $::env(DIE_AREA_MAX) } {
+  utl::error FLW 904 [format "Outline %.3f x %.3f um is %.1f um2, over the %s um2 allowed" \
+    $width $height [expr { $width * $height }] $::env(DIE_AREA_MAX)]
+}
 
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"
@@ -67,7 +70,7 @@ foreach {name value} [list \
   "target utilization" $::env(UTILIZATION) \
   "outline (um)" [format "%.3f x %.3f" $width $height] \
   "channel width (um)" [format %.3f $channel] \
-  "middle strip height (um)" [format %.3f $strip] \
+  "middle strip width (um)" [format %.3f $strip] \
   "free area (um2)" [format %.1f [expr { $width * $height - 16 * $ram_width * $ram_height }]] \
   "utilization" [format %.3f $utilization]] {
   puts $report [format "%-40s %s" $name $value]

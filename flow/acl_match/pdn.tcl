@@ -7,10 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 straps across the SRAMs, and M6 straps that are the block's supply pins
+# The M5 straps start 1.74 um in, on an M5 track, so that no pair stands
+# within 0.5 um of an SRAM column's pin edge, where every M4 pin stub turns to
+# M5 or M3.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.740
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -34,15 +34,8 @@ set west_mouth [format "bottom:%.3f-%.3f" \
   [expr { double([lindex $edges 0 1]) / $dbu }] [expr { double([lindex $edges 1 0]) / $dbu }]]
 set east_mouth [format "bottom:%.3f-%.3f" \
   [expr { double([lindex $edges 2 1]) / $dbu }] [expr { double([lindex $edges 3 0]) / $dbu }]]
-
-# Key bits 47:0 and the update port at the west channel
-set_io_pin_constraint -region $west_mouth -group -order -pin_names [concat \
-  key_valid [bus key_data 0 47] \
-  upd_wr [bus upd_addr 0 2] [bus upd_op 0 2] upd_start upd_busy [bus upd_wdata 0 31]]
-
-# Key bits 95:48 and the local hit at the east channel
-set_io_pin_constraint -region $east_mouth -group -order -pin_names [concat \
-  [bus key_data 48 95] hit_valid hit_found [bus hit_index 0 7]]
+set strip_mouth [format "bottom:%.3f-%.3f" \
+  [expr { double([lindex $edges 1 1]) / $dbu }] [expr { double([lindex $edges 2 0]) / $dbu }]]
 
 # Find the M5 supply straps
 set straps {}
@@ -55,6 +48,27 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+set straps [lsort -unique $straps]
+
+# Keep the pin placer off the straps
+# A pin under a strap has no way north on M5 and shorted to the strap in
+# run match-13.
+foreach strap $straps {
+  exclude_io_pin_region -region [format "bottom:%.3f-%.3f" \
+    [expr { double([lindex $strap 0]) / $dbu - 0.064 }] [expr { double([lindex $strap 1]) / $dbu + 0.064 }]]
+}
+
+# Key bits 47:0 and the update port at the west channel
+set_io_pin_constraint -region $west_mouth -group -order -pin_names [concat \
+  key_valid [bus key_data 0 47] \
+  upd_wr [bus upd_addr 0 2] [bus upd_op 0 2] upd_start upd_busy [bus upd_wdata 0 31]]
+
+# Key bits 95:48 at the east channel
+set_io_pin_constraint -region $east_mouth -group -order -pin_names [bus key_data 48 95]
+
+# Local hit at the middle strip, below the encoder
+set_io_pin_constraint -region $strip_mouth -group -order -pin_names [concat \
+  hit_valid hit_found [bus hit_index 0 7]]
 
 # Place pins on free M5 tracks, two tracks apart, from a track outwards
 proc free_track { x straps dbu } {
@@ -79,9 +93,9 @@ proc place_on_tracks { pins x step straps dbu } {
 }
 
 # Clock in the middle, with reset and scan beside it
-# Columns 1 and 2 stand back to back there, and the pin placer offers no slot
-# over an SRAM, so these pins go on free M5 tracks by hand. The SRAMs block M1
-# to M4 only.
+# These pins go on free M5 tracks by hand, at the mouth of the middle strip,
+# so that they stand in the middle of the south edge whatever the strip's
+# width.
 set pitch [expr { round(0.048 * $dbu) }]
 set offset [expr { round(0.012 * $dbu) }]
 set middle [expr { $offset + ([[$block getDieArea] xMax] / 2 - $offset) / $pitch * $pitch }]

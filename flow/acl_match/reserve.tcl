@@ -1,27 +1,35 @@
 # Reserved area for the rule-valid mask
 
 # The mask goes between the match vector and the priority encoder in the middle
-# strip, so the upper half of the strip's east end stays empty until then. The
-# blockage is split at each tap cell inside it, because the detailed placer
-# rejects a fixed cell under a blockage.
+# strip, so the strip stays empty over its whole width just above the middle
+# until then. The blockage is split at each tap cell inside it, because the
+# detailed placer rejects a fixed cell under a blockage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set width [expr { double([[$block getDieArea] xMax]) / $dbu }]
 set height [expr { double([[$block getDieArea] yMax]) / $dbu }]
-set ram [[ord::get_db] findMaster $::env(SLICE_RAM)]
-set ram_height [expr { double([$ram getHeight]) / $dbu }]
 
-# Size the area in the upper half of the strip, at its east end
+# Find the strip between the backs of columns 1 and 2
+set edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set edges [lsort -integer -unique $edges]
+if { [llength $edges] != 8 } {
+  utl::error FLW 903 "Expected four SRAM columns, found [expr { [llength $edges] / 2 }]"
+}
+set strip_west [expr { double([lindex $edges 3]) / $dbu }]
+set strip_east [expr { double([lindex $edges 4]) / $dbu }]
+
+# Size the area across the strip, from the middle up
 set reserve_area 364.0
 set site_width 0.054
 set row_height 0.27
-set strip_top [expr { $height - 2 * $ram_height }]
-set strip_height [expr { $height - 4 * $ram_height }]
-set top [expr { floor(($strip_top - $::env(MACRO_ROWS_HALO_Y)) / $row_height) * $row_height }]
-set bottom [expr { $top - floor($strip_height / 2 / $row_height) * $row_height }]
-set span [expr { ceil($reserve_area / ($top - $bottom) / $site_width) * $site_width }]
-set right [expr { floor($width / $site_width) * $site_width }]
-set left [expr { $right - $span }]
+set left [expr { ceil(($strip_west + $::env(MACRO_ROWS_HALO_X)) / $site_width) * $site_width }]
+set right [expr { floor(($strip_east - $::env(MACRO_ROWS_HALO_X)) / $site_width) * $site_width }]
+set bottom [expr { ceil($height / 2 / $row_height) * $row_height }]
+set top [expr { $bottom + ceil($reserve_area / ($right - $left) / $row_height) * $row_height }]
 
 # Find the tap cells inside it
 set cuts {}
