@@ -391,3 +391,63 @@ eco-abstract-acl_match: eco-final-acl_match
 # Layout sign-off of the ECO database
 eco-signoff-acl_match: eco-final-acl_match
 	signoff run signoff/acl_match_eco.toml -j 4 --out build/eco/signoff_layout --only frozen,placement,routing,slack
+
+# Top on the ECO partitions
+# The ECO keeps the match partition's outline and pins, so the top keeps its
+# routed database, and only its GDS is merged again, with the ECO partition's
+# GDS in place of the frozen one.
+ECO_TOP_WORK = build/$(TOP)_eco
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/$(TOP)/base
+ECO_PARTITIONS = build/eco/partitions
+eco_top_copied = 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+eco_top_orfs = $(MAKE) -j1 --no-print-directory \
+  -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/lib/orfs.mk \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_TOP_WORK) \
+  PARTITION_BUILD=$(CURDIR)/$(ECO_PARTITIONS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: eco-final-$(TOP) eco-signoff-$(TOP)
+eco-final-$(TOP): final-$(TOP) eco-abstract-acl_match abstract-acl_renc
+	mkdir -p $(ECO_PARTITIONS) $(ECO_TOP_RESULTS)
+	ln -sfn $(CURDIR)/$(ECO_WORK) $(ECO_PARTITIONS)/acl_match
+	ln -sfn $(CURDIR)/build/acl_renc $(ECO_PARTITIONS)/acl_renc
+	$(call stage,$(TOP)_eco,copy) "$(addprefix $(call results,$(TOP))/,$(eco_top_copied))" \
+	  cp $(addprefix $(call results,$(TOP))/,$(eco_top_copied)) $(ECO_TOP_RESULTS)/
+	$(call stage,$(TOP)_eco,gds) "$(ECO_TOP_WORK)/copy.stamp $(ECO_RESULTS)/6_final.gds \
+	  $(call results,acl_renc)/6_final.gds $(call settings,$(TOP))" \
+	  $(call eco_top_orfs) do-gds
+
+# Sign-off of the top on the four ECO instances
+eco-signoff-$(TOP): eco-final-$(TOP)
+	signoff run signoff/$(TOP)_eco.toml -j 4 --out build/signoff/$(TOP)_eco $(SIGNOFF_ARGS)
+
+# Hand-off views
+# Each level and the ECO variant get a folder under HANDOFF with their GDS,
+# LEF, netlist, Liberty and parasitics of each corner, the constraints of
+# each mode and a manifest. The top's abstract and timing models are written
+# there, one corner a session.
+HANDOFF ?= build/handoff
+handoff_level = FLOW_HOME=$(FLOW_HOME) scripts/handoff.sh $(1) $(HANDOFF)
+
+.PHONY: handoff handoff-acl_match_eco handoff-$(TOP)_eco
+handoff-%: abstract-%
+	$(call handoff_level,$*)
+
+handoff-$(TOP): final-$(TOP) $(addprefix abstract-,$(PARTITIONS))
+	$(call handoff_level,$(TOP))
+
+handoff-acl_match_eco: eco-abstract-acl_match
+	$(call handoff_level,acl_match_eco)
+
+handoff-$(TOP)_eco: eco-final-$(TOP)
+	$(call handoff_level,$(TOP)_eco)
+
+handoff: $(addprefix handoff-,$(PARTITIONS) $(TOP)) handoff-acl_match_eco handoff-$(TOP)_eco
+
+# Flat timing of the hierarchy with the four ECO instances
+.PHONY: eco-flat-timing
+eco-flat-timing: eco-signoff-acl_match eco-signoff-$(TOP) signoff-acl_renc
+	scripts/flat_timing.sh -t build/signoff/$(TOP)_eco -m build/eco/signoff_layout -r build/signoff/acl_renc \
+	  -o build/flat_timing_eco
