@@ -193,3 +193,60 @@ The first pass through every level to GDS and sign-off was read for faults in ro
      - Runs match-14 and renc-7, each built from synthesis in one ``make`` call.
 
 The changes of F1-1, F1-2 and F1-4 were reviewed the same way, by one reading that had no part in making them. It found the exception's proof and its coverage of the four instances, the rule register, refused and back-to-back transfers and both resets sound, and the 0.27 um row start clear of every M1 to M4 spacing rule. Its findings were the exception's comment, which gave the wrong reason for the flow constraints (mended), the operand slew (F1-4), the strap offset (F1-2), and the match partition's drop with longer open rail ends: solved again on the placement of run match-14, it is 0.50% on VDD and 0.49% on VSS, an estimate with the powers of run match-13.
+
+Review of the middle strip arrangement
+--------------------------------------
+
+The match partition's SRAMs were rearranged after run match-14: the middle strip now stands between columns 1 and 2, the rows stack with no strip between them, and rows 0 and 2 are flipped so that two rows' read pins meet at their common edge (plan, Match partition). One reading that had no part in the change worked it through on the placed and globally routed database of the arrangement's first build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The placer puts the channel level of the AND in the channels, between the two half words, so 773 wires cross the gap between row 1's pin bands in the west channel, against about 604 tracks on M3 and M5 net of the straps (514 after global routing's M3 reduction). The plan said that no partial word runs along a channel.
+     - high
+     - The plan is corrected. Grouping the channel level by rows instead, so that it stands in the strip, doubles the words that cross the SRAMs on M6 and read 1,914 overflow against 483 (trial match-15g2), so the grouping stays. Confining the channel level to the strip by a placement region is not tried, because clock and repair buffers join no region, and legalization moves them out of one.
+     - Run match-15, global and detailed route.
+   * - S-2
+     - Key and hit pins stood under M5 straps (``key_data[8]`` to ``[15]`` under the pair at 38.04 um), where a pin has no way north on M5. The same pins shorted to the straps in run match-13.
+     - medium
+     - The pin placer is kept 0.064 um off every strap, and the floorplan check fails a pin within that distance. The check failed on the placement before the fix.
+     - ``make check-floorplan-acl_match`` on run match-15.
+   * - S-3
+     - An M5 strap pair stood 0.068 um from column 2's pin edge, on the channel side, beside all 1,024 pins of each of its SRAMs' pin stubs.
+     - medium
+     - The M5 straps start 1.74 um in, on an M5 track, which leaves every pair at least 0.83 um from a pin edge on the channel side. The floorplan check fails a strap within 0.5 um, and failed on the placement before the fix.
+     - ``make check-floorplan-acl_match`` on run match-15.
+   * - S-4
+     - The key register's clock gate stands in the strip, and its tree's leaves there drive the key registers at both channel mouths across 33 um of SRAM, where no buffer can stand: 114.0 ps of clock slew at SS and 131.8 ps of register skew after the tree.
+     - medium
+     - Open. Each channel mouth needs a leaf of its own, or a clock gate of its own.
+     - Run match-15, sign-off clock checks.
+   * - S-5
+     - The top's outline follows the partition's: 515.808 by 386.64 um (199,432 um2), a 172.4 um west strip and a 1.296 um column gap, where the plan gave 561.6 by 421.2 um. The portrait die is now 7% smaller than the landscape one compared in the plan.
+     - medium
+     - The top is rebuilt on the new partitions, and the plan's top figures follow from that run.
+     - The top's next run.
+   * - S-6
+     - The reserve stands above the middle of the strip, while half of the match vector and of the encoder's cells lie 34 to 90 um below it. The 60 ps setup target holds (392 ps), but the mask's wires add about 256 vertical tracks of the strip's roughly 450.
+     - low
+     - Left as it is. The ECO's run shows the cost.
+     - The ECO's next run.
+   * - S-7
+     - The outline is 32,147.9 um2, 52 um2 under the 32,200 um2 goal, and the outline script derives the width at every build, so 0.7% more cells would break the goal unseen.
+     - low
+     - The outline script stops with an error when the outline exceeds the goal (``DIE_AREA_MAX``).
+     - ``flow/acl_match/outline.tcl``.
+   * - S-8
+     - The hit registers stand in the strip, about 45 um from the hit pins at the east channel's mouth, with 102 ps of slew. The AND tree's comment in the RTL still placed rows 0 and 1 below a strip.
+     - low
+     - The hit pins go to the strip's mouth, below the encoder, and the comment is corrected.
+     - Run match-15.
+
+The reading found the row offsets on the M4 tracks, the columns on the site grid, the reserve at 357.5 um2, the utilization at 0.519 for the outline and 0.537 placed, and the setup margins after the tree sound: key to SRAM address 81.8 ps, SRAM write enable 132 ps, write data 307 ps, SRAM read to the match register 261 ps, update engine to the write-register clock gates 47.9 ps. The SRAM clocks arrive 21.5 to 49.7 ps ahead of each slice's earliest write register at FF, and the top places legally at the new outline with every channel at most 12 um.

@@ -269,7 +269,7 @@ The sixteen SRAMs (33.25 by 46.8 um) stand in four columns of four. Columns 0 an
 
 The outline follows from the synthesized cell area at 52% utilization. The height is that of the four rows, and the channels are 13.2 um wide, so the width comes to 171.1 um and the strip to 11.7 um (171.1 by 187.9 um, 32,148 um2). The AND of the sixteen read words is built as a tree along this floorplan: facing pairs and half channels where two rows' read pins meet, so that each half word forms at one of four points, then the channels and the last level in the strip. Each half word crosses the SRAM beside the strip on M6, the only free horizontal layer over an SRAM. Pins are on the south edge, facing the top's channel, with the clock, reset and scan at the strip's mouth.
 
-Each facing pair must still carry its 512 read words from the read pins to the write pins 19.5 um away, through its own channel or over the SRAMs on M5, but no partial word now runs along a channel. Run match-13 had a horizontal strip across the middle, 11.8 um channels and the half words of the outer rows running along the channels to the strip. By a count of wires and tracks, the channels there carried about 770 vertical wires past each gap between pin bands against about 470 tracks, and global routing kept 6,062 overflow, 5,294 at best (run match-14). In this arrangement global routing ends with 483 (trial match-15g, the same synthesis). Grouping the channels' AND by rows instead, so that the lower and upper half words meet first, read 1,914, most of it on M6 and M4 (trial match-15g2), so the tree keeps its grouping by channel. Global routing halves M5 over the SRAMs (run match-5), so the partition's global route keeps M5 at full capacity and keeps its guides where some overflow remains.
+Each facing pair must still carry its 512 read words from the read pins to the write pins 19.5 um away, through its own channel or over the SRAMs on M5. The placer puts most of the channel level of the AND in the channels, between the two half words, so about 250 partial-word wires still pass each gap between pin bands beside the 512. Run match-13 had a horizontal strip across the middle, 11.8 um channels and the half words of the outer rows running along the channels to the strip. By a count of wires and tracks, the channels there carried about 770 vertical wires past each gap between pin bands against about 470 tracks, and global routing kept 6,062 overflow, 5,294 at best (run match-14). In this arrangement global routing ends with 483 (trial match-15g, the same synthesis). Grouping the channels' AND by rows instead, so that the lower and upper half words meet first, read 1,914, most of it on M6 and M4 (trial match-15g2), so the tree keeps its grouping by channel. Global routing halves M5 over the SRAMs (run match-5), so the partition's global route keeps M5 at full capacity and keeps its guides where some overflow remains.
 
 Range encoder
 ~~~~~~~~~~~~~
