@@ -38,12 +38,13 @@ export PLACE_DENSITY = 0.70
 # Clock tree
 # The SRAM clock pins come off the tree before it is built and go back on it
 # afterwards, about 40 ps ahead of the registers, for hold on the SRAM inputs.
+# Leaf buffers left across an SRAM from their registers move to them first.
 export RAM_MASTERS = $(SLICE_RAM)
 export RAM_CLOCK = clk
 export RAM_CLOCK_OFFSET = 40
 export RAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_LIB)/ram_clock_pre.tcl
-export POST_CTS_TCL = $(FLOW_LIB)/ram_clock_post.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_post.tcl
 # The registers outside the clock gates are regrouped after the tree, up to
 # 16 a group within 30 um, each group fed from a tree net within 40 um, or
 # within 100 um where no nearer net brings it to the gated registers' mean.

@@ -57,54 +57,6 @@ foreach bterm [$block getBTerms] {
 puts "Scan: $buffered scan ports buffered"
 estimate_parasitics -placement
 
-# Move each leaf buffer to its registers
-# The tree builder legalizes a leaf off the SRAMs, which can leave it across
-# an SRAM from all of its registers: in run match-15 the key register's two
-# leaves stood in the middle strip, 33 um from the key registers at the
-# channel mouths, with 139 ps of clock slew at the typical corner. A leaf
-# whose registers' centre lies over 20 um away moves to that centre, so that
-# its single input wire crosses instead of every register's. The legalizer
-# below finds it a site.
-set leaf_reach [expr { 20 * [$block getDbUnitsPerMicron] }]
-set moved_leaves 0
-foreach inst [$block getInsts] {
-  if { ![string match clkbuf_* [$inst getName]] } {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      continue
-    }
-    if { [[$iterm getInst] findITerm CLK] == "NULL" || [[$iterm getMTerm] getName] != "CLK" } {
-      set xs {}
-      break
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if { [llength $xs] == 0 } {
-    continue
-  }
-  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-  set box [$inst getBBox]
-  set leaf_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set leaf_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  if { abs($x - $leaf_x) + abs($y - $leaf_y) > $leaf_reach } {
-    $inst setLocation [expr { $x - [$box getDX] / 2 }] [expr { $y - [$box getDY] / 2 }]
-    incr moved_leaves
-  }
-}
-puts "Clock: $moved_leaves leaf buffers moved to their registers"
-if { $moved_leaves > 0 } {
-  detailed_placement -max_displacement {60 60}
-}
-estimate_parasitics -placement
-
 # Move far registers to a nearer leaf buffer of the same depth
 # The tree builder fills its leaf buffers by count, and on a wide block a
 # leaf can reach registers 70 um away, whose clock slew then comes within a
