@@ -377,12 +377,18 @@ proc repair_routed { } {
   global_connect
   check_placement
 
-  # Refuse a route with more violations than the stage was given
+  # Drop a repair whose route ends with more violations than it was given
+  # The routed database then goes on unrepaired, and the stage says so. Its
+  # timing misses stay for sign-off to count.
   step "router violations $violations_before before and $violations_after after"
   if { $violations_after > $violations_before } {
     write_db $results/5_4_repair_failed.odb
-    error "detailed routing left $violations_after violations, more than the\
-      $violations_before of the routed database"
+    step "DROPPED, the repair left $violations_after router violations, more than the\
+      $violations_before of the routed database, which goes on unrepaired\
+      (5_4_repair_failed.odb kept)"
+    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+    file copy -force $results/5_4_repair.sdc $results/5_route.sdc
+    return
   }
 
   # Write the repaired database
