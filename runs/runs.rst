@@ -366,3 +366,43 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 32,443 router violations
      - 1,034 cells added
      - ``eco-1.rst``
+   * - match-15g
+     - 6099006 synthesis, middle strip between columns 1 and 2 (scratch, four threads)
+     - global route trial
+     - -65.5 (flow SDC, global route)
+     - -
+     - -173.2 (flow SDC, global route)
+     - 483
+     - -
+     - -
+     - ``match-15.rst``
+   * - match-15g2
+     - as match-15g, channel level of the AND grouped by rows (scratch)
+     - global route trial
+     - -
+     - -
+     - -
+     - 1,914
+     - -
+     - -
+     - ``match-15.rst``
+   * - match-15g3 to g5
+     - as match-15g, routability off, density 0.80, timing-driven placement off (scratch)
+     - placement trials, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``match-15.rst``
+   * - match-15
+     - c57725d
+     - detailed route, 12 rounds
+     - -87.9 (flow SDC, extracted)
+     - -7,717 (flow SDC)
+     - -63.1 at FF (flow SDC, extracted)
+     - 716
+     - 424 router violations
+     - 3,893 placed
+     - ``match-15.rst``
