@@ -133,3 +133,65 @@ north up.
 .. image:: match-15_violations.png
 
 .. image:: match-15_overflow.png
+
+Post-route repair and sign-off
+------------------------------
+
+On the extracted wires the routed partition missed setup by 87.9 ps and hold
+by 62.5 ps at SS with the flow's constraints. The post-route repair added
+704 buffers and rerouted 1,542 nets, but its router ended with 4,667
+violations against the 342 it was given, so the stage dropped the repair
+and passed the routed database on unrepaired:
+
+.. code-block:: text
+
+   Repair: before, slow: setup WNS -87.9 ps TNS -7717.1 ps, hold WNS -62.5 ps TNS -5410.0 ps
+   Repair: 704 cells added (704 buffers and delay cells), 69 resized, 24 removed
+   Repair: router violations 342 before and 4667 after
+   Repair: DROPPED, the repair left 4667 router violations, more than the 342 of the routed database, which goes on unrepaired
+
+Sign-off ran whole on the final database at commit 403cad1
+(``SIGNOFF FAIL``, 22 checks passed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - match-13
+     - match-15
+   * - Routing, router violations in the database
+     - 18,522
+     - 342
+   * - DRC, markers in rules that stock blocks keep
+     - 2,005 in 12 rules
+     - 65 in 5 rules (M4, M5, M6, V4, V5 spacing)
+   * - LVS shorts
+     - 699
+     - 48
+   * - Setup at SS
+     - -89.9 ps
+     - -87.4 ps (update operands at the pins)
+   * - Hold at SS and FF
+     - -36.1 ps at FF
+     - -62.5 ps and -63.1 ps (write registers of the slices beside the strip)
+   * - Port registers within 40 ps of the mean at SS
+     - 16 over, worst 80.3 ps
+     - 251 over, worst 67.0 ps
+   * - Clock slew at TT
+     - within 60 ps
+     - within 60 ps
+   * - Slew, pins over 320 ps at SS
+     - 0
+     - 82, worst 394 ps (no repair)
+   * - IR drop
+     - 0.685% VDD
+     - 0.343% VDD, 0.340% VSS (sign-off, on the M6 pins; SRAM power from the typical view, an estimate)
+   * - Bench, gate-level simulation, equivalence, IR, crossings, macros, grid
+     - pass
+     - pass
+
+The write registers of the strip-side slices, their clock tree reaching
+across the SRAMs, and the port registers' balance against the gated write
+registers are the next causes to work: the first two cost the hold, the
+third the port skew and the operands' setup. Not run: the scan flush of
+this partition.

@@ -217,6 +217,25 @@ proc repair_routed { } {
   report_figures "before"
   report_ends
 
+  # Pass a routed database that meets its constraints on without repair
+  # The margins of the earlier stages are for estimated wires. On the
+  # extracted ones a repair only rips up a clean route: 16 buffers for margin
+  # alone gave the encoder's clean route 1,267 router violations (run renc-8).
+  set missed 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    if { [sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0 } {
+      incr missed
+    }
+  }
+  if { $missed == 0 && [sta::max_slew_violation_count] == 0
+       && [sta::max_capacitance_violation_count] == 0 } {
+    step "nothing to repair, the routed database goes on as it is"
+    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+    file copy -force $results/5_4_repair.sdc $results/5_route.sdc
+    return
+  }
+
   # Remove the fillers
   set fillers 0
   foreach inst [$block getInsts] {
