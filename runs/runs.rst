@@ -406,3 +406,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 424 router violations
      - 3,893 placed
      - ``match-15.rst``
+   * - renc-8
+     - f2528a1 sources, 7be0400 grid
+     - sign-off, whole
+     - +5.3 (sign-off, SS)
+     - 0
+     - +9.2 at FF (sign-off)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 2,593 routed
+     - ``renc-8.rst``
