@@ -407,7 +407,7 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 3,893 placed
      - ``match-15.rst``
    * - renc-8
-     - f2528a1 sources, 7be0400 grid
+     - ad8fa99
      - sign-off, whole
      - +5.3 (sign-off, SS)
      - 0

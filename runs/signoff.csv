@@ -3,34 +3,34 @@ acl_match,bench_latency_cycles,11
 acl_match,bench_lookups_per_cycle,1
 acl_match,bench_traffic_end_ns,35435.2
 acl_match,bench_traffic_start_ns,15772
-acl_match,cell_area_um2,4058.07
-acl_match,core_area_um2,32145.4
-acl_match,die_area_um2,32145.4
+acl_match,cell_area_um2,4032.35
+acl_match,core_area_um2,32147.9
+acl_match,die_area_um2,32147.9
 acl_match,excepted_endpoints,16
 acl_match,exceptions,4
-acl_match,hold_slack_ns,-0.036074
+acl_match,hold_slack_ns,-0.063104
 acl_match,period_ns,0.8
-acl_match,power_mw,58.7997
-acl_match,setup_slack_ns,-0.089907
+acl_match,power_mw,58.8561
+acl_match,setup_slack_ns,-0.087427
 acl_match,synth_cells,29149
 acl_match,timed_endpoints,28024
-acl_match,wire_length_um,489571
+acl_match,wire_length_um,465700
 acl_renc,bench_latency_cycles,11
 acl_renc,bench_lookups_per_cycle,1
 acl_renc,bench_traffic_end_ns,35435.2
 acl_renc,bench_traffic_start_ns,15772
-acl_renc,cell_area_um2,2601.39
+acl_renc,cell_area_um2,2592.47
 acl_renc,core_area_um2,4315.68
 acl_renc,die_area_um2,4467.78
 acl_renc,excepted_endpoints,12
 acl_renc,exceptions,4
-acl_renc,hold_slack_ns,0.008037
+acl_renc,hold_slack_ns,0.00917
 acl_renc,period_ns,0.8
-acl_renc,power_mw,3.43543
-acl_renc,setup_slack_ns,-0.029822
+acl_renc,power_mw,3.40009
+acl_renc,setup_slack_ns,0.005293
 acl_renc,synth_cells,13585
 acl_renc,timed_endpoints,13960
-acl_renc,wire_length_um,156257
+acl_renc,wire_length_um,151734
 bosna_acl,bench_latency_cycles,11
 bosna_acl,bench_lookups_per_cycle,1
 bosna_acl,bench_traffic_end_ns,35435.2
