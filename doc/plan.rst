@@ -279,33 +279,8 @@ The encoder is 108.9 by 41.0 um, derived at an aspect ratio of 0.35 and 56% util
 Top
 ~~~
 
-The top is 561.6 by 421.2 um, a 4:3 rectangle. The four match instances fill the east in two rows and two columns. The upper two are placed R0 and the lower two MX, so that all four present their pins to a 10.8 um channel between the rows, along which the key, update bus, hit returns, scan and clock run from the west. The encoder sits in the west strip at mid-height, 10.8 um from the match column, with the action SRAM one channel width west of the match column just north of the channel, and the core reset synchronizer fixed at the channel's west mouth, so that the merge-to-SRAM address and the reset to the far match column each fit in a cycle (run top-2). The top's own logic fills under 1% of the area beside the blocks, and the spare area is left empty.
+The top is 515.8 by 386.6 um, a 4:3 rectangle whose height is that of the two rows of match partitions and the channel between them (561.6 by 421.2 um with the partition's earlier outline). The four match instances fill the east in two rows and two columns. The upper two are placed R0 and the lower two MX, so that all four present their pins to a 10.8 um channel between the rows, along which the key, update bus, hit returns, scan and clock run from the west. The encoder sits in the west strip at mid-height, 10.8 um from the match column, with the action SRAM one channel width west of the match column just north of the channel, and the core reset synchronizer fixed at the channel's west mouth, so that the merge-to-SRAM address and the reset to the far match column each fit in a cycle (run top-2). The top's own logic fills under 1% of the area beside the blocks, and the spare area is left empty.
 
-A landscape arrangement was compared on paper from the measured partition sizes. It makes each match partition six columns of SRAM places by three rows, two places holding the strip's logic, at the same channel cell density.
+A landscape arrangement was compared on paper from the measured partition sizes, when the partition was still 155.0 by 205.2 um. It made each match partition six columns of SRAM places by three rows, two places holding the strip's logic, at the same channel cell density, 222.0 by 140.4 um, and its die came to 215,322 um2, with the encoder reshaped to about 60 um wide, against 236,546 um2 for the portrait one. With the partition at 171.1 by 187.9 um the portrait die is 199,432 um2, 7% smaller than the landscape one, so the portrait arrangement stays.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Portrait (built)
-     - Landscape
-   * - Match partition (um)
-     - 155.0 x 205.2
-     - 222.0 x 140.4
-   * - Die (um2)
-     - 236,546
-     - 215,322, with the encoder reshaped to about 60 um wide
-   * - Top channel length (um)
-     - 300.8
-     - 445.0
-   * - Key trunks at the top (um)
-     - 22,993
-     - 33,522
-   * - Hit returns (um)
-     - 7,946
-     - 9,332
-   * - AND tree wire per instance beyond the first level (um)
-     - 100,282
-     - 118,599
-
-The landscape arrangement saves 9% of die area, all of it spare, and is longer on every wire that matters to timing and routing, so the portrait arrangement is kept. The top channel carries about 254 wires at its mouth against 381 tracks on M4 and M6 in both.
+The landscape arrangement was longer on every wire that matters to timing and routing. The top channel carries about 254 wires at its mouth against 381 tracks on M4 and M6 in both.
