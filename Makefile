@@ -410,7 +410,7 @@ eco_top_orfs = $(MAKE) -j1 --no-print-directory \
 
 .PHONY: eco-final-$(TOP) eco-signoff-$(TOP)
 eco-final-$(TOP): final-$(TOP) eco-abstract-acl_match abstract-acl_renc
-	mkdir -p $(ECO_PARTITIONS) $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_PARTITIONS) $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/logs/asap7/$(TOP)/base
 	ln -sfn $(CURDIR)/$(ECO_WORK) $(ECO_PARTITIONS)/acl_match
 	ln -sfn $(CURDIR)/build/acl_renc $(ECO_PARTITIONS)/acl_renc
 	$(call stage,$(TOP)_eco,copy) "$(addprefix $(call results,$(TOP))/,$(eco_top_copied))" \
