@@ -416,3 +416,23 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 0 router violations, DRC and LVS clean
      - 2,593 routed
      - ``renc-8.rst``
+   * - top-8
+     - ad8fa99, on match-15 and renc-8
+     - sign-off
+     - -8.4 (sign-off, SS)
+     - -17.7 (sign-off)
+     - -19.5 at FF (sign-off)
+     - 0
+     - 0 router violations, LVS clean
+     - 4,814 routed cells
+     - ``top-8.rst``
+   * - eco-2
+     - 403cad1, on match-15
+     - ECO to GDS, sign-off of frozen, placement, routing and slack
+     - -154.4 (sign-off, SS)
+     - -25,490 (sign-off)
+     - -84.7 at FF (sign-off)
+     - -
+     - 11,474 router violations
+     - 1,020 cells added
+     - ``eco-2.rst``
