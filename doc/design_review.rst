@@ -165,12 +165,12 @@ The first pass through every level to GDS and sign-off was read for faults in ro
      - The match partition's global route kept 6,062 overflow, and two detailed rounds left 18,648 router violations and 699 shorts (run match-13). The channels hold about 90% of the partition's cells in 62% of its free area, so the write registers of rows 1 and 2 (up to all 256 of slice 2) were placed in the middle strip, and their write data crossed the SRAMs on M5, where global routing counts half of the tracks.
      - high
      - Rows start 0.27 um from an SRAM's side instead of 1.08 um, and the placement density target is 0.70 instead of 0.62, so more write registers stay in their channel. Flipping rows 1 and 2, so that the read pins of each half's two rows stand side by side, was tried and rejected: the write registers still moved to the strip, now farther from their pins, and overflow rose to 36,009. A sparser grid was rejected on IR (below). A fence for the update engine in the strip stopped detailed placement (DPL-0033).
-     - Run match-14: 5,294 overflow at global route, but the router, left to its end, fell only from 48,522 to 15,210 violations in six rounds and was stopped. Zero overflow is not reached, see ``signoff/pending``.
+     - Run match-14: 5,294 overflow at global route, but the router, left to its end, fell only from 48,522 to 15,210 violations in six rounds and was stopped. Zero overflow is not reached. The arrangement with the strip between columns 1 and 2 then brought the overflow to 716 and the router to 342 violations (run match-15, review of the middle strip arrangement), see ``signoff/pending``.
    * - F1-2
      - The encoder's M5 straps stood 5.4 um apart with a via stack to the rails in every row, at 0.351% drop against a 1% share (run renc-6). Its router left 2,441 violations after three rounds, mostly end-of-line keep-outs on M2 at the cells' pins.
      - medium
      - The grid is sized from the drop solved on the routed database at each pitch (plan, Power grid): 10.8 um, half a pitch in from each edge, 0.65% estimated. At 10.8 um from the stock offset the last strap did not fit and the drop was 1.03%. The match partition's grid stays at 5.4 um, because at 10.8 um its drop is 2.2 to 2.4%.
-     - Run renc-7: 4 router violations after round 6, against 2,441 after round 2 in run renc-6, but the router goes on towards round 64 and the run was stopped in round 8. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge. The offset is now 5.388 um, not yet run.
+     - Run renc-7: 4 router violations after round 6, against 2,441 after round 2 in run renc-6, but the router goes on towards round 64 and the run was stopped in round 8. The straps stand 0.012 um off the M5 track grid, since 5.4 um is not a whole number of M5 pitches from the core edge. At 5.388 um, on the tracks, the router reached zero violations in round 9 and the encoder signs off (run renc-8).
    * - F1-3
      - The top's register tree stands about 865 ps deep to meet the match partitions' internal latency of about 460 ps, and with no common path each crossing pays about 85 ps of OCV (runs top-6, flat timing).
      - high
@@ -212,7 +212,7 @@ The match partition's SRAMs were rearranged after run match-14: the middle strip
      - The placer puts the channel level of the AND in the channels, between the two half words, so 773 wires cross the gap between row 1's pin bands in the west channel, against about 604 tracks on M3 and M5 net of the straps (514 after global routing's M3 reduction). The plan said that no partial word runs along a channel.
      - high
      - The plan is corrected. Grouping the channel level by rows instead, so that it stands in the strip, doubles the words that cross the SRAMs on M6 and read 1,914 overflow against 483 (trial match-15g2), so the grouping stays. Confining the channel level to the strip by a placement region is not tried, because clock and repair buffers join no region, and legalization moves them out of one.
-     - Run match-15, global and detailed route.
+     - Run match-15: global route 716 overflow, 342 router violations after 12 detailed rounds, against 5,294 and 15,210 in run match-14. Zero is not reached, see ``signoff/pending``.
    * - S-2
      - Key and hit pins stood under M5 straps (``key_data[8]`` to ``[15]`` under the pair at 38.04 um), where a pin has no way north on M5. The same pins shorted to the straps in run match-13.
      - medium
@@ -226,18 +226,18 @@ The match partition's SRAMs were rearranged after run match-14: the middle strip
    * - S-4
      - The key register's clock gate stands in the strip, and its tree's leaves there drive the key registers at both channel mouths across 33 um of SRAM, where no buffer can stand: 114.0 ps of clock slew at SS and 131.8 ps of register skew after the tree.
      - medium
-     - Open. Each channel mouth needs a leaf of its own, or a clock gate of its own.
-     - Run match-15, sign-off clock checks.
+     - A leaf buffer whose registers' centre lies over 20 um away moves there after the tree (``flow/acl_match/clock_post.tcl``).
+     - Run match-15: clock slew at TT 51.1 ps after the tree and 58.2 ps at sign-off, against 139.0 ps before the fix.
    * - S-5
      - The top's outline follows the partition's: 515.808 by 386.64 um (199,432 um2), a 172.4 um west strip and a 1.296 um column gap, where the plan gave 561.6 by 421.2 um. The portrait die is now 7% smaller than the landscape one compared in the plan.
      - medium
      - The top is rebuilt on the new partitions, and the plan's top figures follow from that run.
-     - The top's next run.
+     - Run top-8: 515.8 by 386.6 um, router 0, LVS clean.
    * - S-6
      - The reserve stands above the middle of the strip, while half of the match vector and of the encoder's cells lie 34 to 90 um below it. The 60 ps setup target holds (392 ps), but the mask's wires add about 256 vertical tracks of the strip's roughly 450.
      - low
      - Left as it is. The ECO's run shows the cost.
-     - The ECO's next run.
+     - Run eco-2: 11,474 router violations, most of them on the mask's nets around the reserve, see ``signoff/pending``.
    * - S-7
      - The outline is 32,147.9 um2, 52 um2 under the 32,200 um2 goal, and the outline script derives the width at every build, so 0.7% more cells would break the goal unseen.
      - low
@@ -247,6 +247,6 @@ The match partition's SRAMs were rearranged after run match-14: the middle strip
      - The hit registers stand in the strip, about 45 um from the hit pins at the east channel's mouth, with 102 ps of slew. The AND tree's comment in the RTL still placed rows 0 and 1 below a strip.
      - low
      - The hit pins go to the strip's mouth, below the encoder, and the comment is corrected.
-     - Run match-15.
+     - Run match-15: the hit pins stand at the strip's mouth, and no pin or strap check of the floorplan fails.
 
 The reading found the row offsets on the M4 tracks, the columns on the site grid, the reserve at 357.5 um2, the utilization at 0.519 for the outline and 0.537 placed, and the setup margins after the tree sound: key to SRAM address 81.8 ps, SRAM write enable 132 ps, write data 307 ps, SRAM read to the match register 261 ps, update engine to the write-register clock gates 47.9 ps. The SRAM clocks arrive 21.5 to 49.7 ps ahead of each slice's earliest write register at FF, and the top places legally at the new outline with every channel at most 12 um.

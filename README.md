@@ -2,29 +2,29 @@
 
 Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline of a router line card. It takes one IPv4 five-tuple lookup on every cycle of a 1.25 GHz clock, encodes the two port numbers against programmable range tables, looks the 96-bit key up in 1,024 ternary rules held in 64 SRAMs, and returns the winning rule's index and 32-bit action eleven cycles later. It is built in ASAP7 as a hierarchy: the top `bosna_acl`, one range-encoder partition `acl_renc` and four match partitions `acl_match`.
 
-![Routed top level, run top-7](runs/bosna_acl_route.png)
+![Routed top level, run top-8](runs/bosna_acl_route.png)
 
-The design is not signed off. Every level has a routed database and a GDS, and the sign-off command has been run whole on each (runs match-13 and renc-6 at commit 26c2ca3, top-7 at fd38e19 on those partitions), as has flat timing across the hierarchy. The partitions' layouts are not clean, because their detailed routers do not finish: the match partition's router stood at 15,210 violations after six rounds and the encoder's at 4 after seven rounds, when both runs were stopped (runs match-14 and renc-7), so the routed partitions are still those of runs match-13 and renc-6. The top routes clean, and its post-route repair stage brings its hold misses to about -14 ps. Flat timing misses setup by 86.8 ps inside the match partition and hold by 58.9 ps on the request paths into the encoder, and the update operands meet over their two cycles. `signoff/pending` lists every open item with its figure.
+The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, at commit 932250c). The match partition's SRAMs now stand with the middle strip between columns 1 and 2 and the rows in pairs that put their read pins side by side (plan, Match partition). Its detailed router came down from 18,522 violations to 342, its DRC markers from 2,005 to 65 and its shorts from 699 to 48 (runs match-13 and match-15), but it still misses setup by 87.4 ps and hold by 63.1 ps, and its port registers stand up to 67 ps from the registers' mean against 40 ps. The top was rebuilt at its new outline, 515.8 by 386.6 um, on these two partitions and routes clean (run top-8). `signoff/pending` lists every open item with its figure and cause.
 
-The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change.
+The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change. Since the freeze, only a comment in `rtl/acl_match.sv` has changed, after the review of the new arrangement.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -89.9 ps (`acl_match`), -29.8 ps (`acl_renc`), -51.1 ps (top); flat across the levels -86.8 ps | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), flat on top-7 |
-| Hold at FF | met | sign-off: -36.1 ps (`acl_match`), +8.0 ps (`acl_renc`), -13.4 ps (top, -10.9 ps at SS); flat -36.6 ps (-58.9 ps at SS) | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), flat on top-7 |
-| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-13 (26c2ca3) |
-| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-13 (26c2ca3) |
-| Match utilization at first placement | 52% | 52.7% placed | match-14 (6099006) |
-| Encoder utilization at first placement | 58% | 56.1% placed | renc-7 (6099006) |
-| Top outline | 4:3, at most 236,600 um2 | 561.6 x 421.2 um, 236,546 um2 | top-7 (fd38e19) |
-| Channels between partitions | at most 12 um | 10.8 um | top-7 (fd38e19) |
-| SLVT share | at most 25% of cells | 2.0% (`acl_match`), 1.2% (`acl_renc`), 5.0% (top) | match-13 and renc-6 (26c2ca3), top-7 (fd38e19) |
-| Match routing in M1 to M6 | routes | global route overflow 5,294, kept; 15,210 violations after six detailed rounds, stopped | match-14 (6099006) |
-| Encoder routing | routes | 4 violations after seven detailed rounds, stopped; 2,441 in the routed database | renc-7 (6099006), renc-6 (26c2ca3) |
-| Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,145 (`acl_match`), 4,468 (`acl_renc`), 236,546 (top) um2 | match-13 and renc-6 (26c2ca3), top-7 (fd38e19) |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.685% VDD (`acl_match`, 58.8 mW), 0.351% VDD (`acl_renc`, 3.4 mW), 0.95% (top grid, against its 2%); encoder at its 10.8 um grid 0.65% and match placement of run match-14 0.50%, solved outside sign-off; SRAM power from the typical view, so estimates | match-13 and renc-6 (26c2ca3), top-7 (fd38e19), renc-7 and match-14 (6099006) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -87.4 ps (`acl_match`), +5.3 ps (`acl_renc`), -8.4 ps (top); flat across the levels FLATSETUP | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
+| Hold at FF | met | sign-off: -63.1 ps (`acl_match`, -62.5 ps at SS), +9.2 ps (`acl_renc`), -19.5 ps (top, -11.6 ps at SS); flat FLATHOLD | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
+| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-15 (403cad1) |
+| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-15 (403cad1) |
+| Match utilization at first placement | 52% | 53.7% placed | match-15 (403cad1) |
+| Encoder utilization at first placement | 58% | 56.1% placed | renc-8 (932250c) |
+| Top outline | 4:3, at most 236,600 um2 | 515.8 x 386.6 um, 199,432 um2 | top-8 (e041d46) |
+| Channels between partitions | at most 12 um | 10.8 um | top-8 (e041d46) |
+| SLVT share | at most 25% of cells | 0.6% (`acl_match`), 1.2% (`acl_renc`), 5.7% (top) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
+| Match routing in M1 to M6 | routes | global route overflow 716, kept; 342 router violations in the database after 12 detailed rounds, DRC 65 markers in 5 rules, 48 shorts | match-15 (403cad1) |
+| Encoder routing | routes | 0 router violations after 10 detailed rounds, DRC and LVS clean | renc-8 (932250c) |
+| Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,148 (`acl_match`), 4,468 (`acl_renc`), 199,432 (top) um2 | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.343% VDD (`acl_match`, 58.9 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
 
@@ -32,17 +32,17 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-13 it added 1,034 cells and moved or removed 0.07% of the frozen ones, and left 32,443 router violations and -114.7 ps of setup (run eco-1, 8e625d1).
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1). The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
 
 ## Size and outlines
 
 The range tables are 64 entries deep (`RANGE_DEPTH`, 24 source and 40 destination entries), which brings the encoder nearest its 21,000-cell estimate.
 
-| Level | Cells after synthesis | Routed cells, without fill, taps and ties | Outline (um) | Die and core area (um2) | Run |
+| Level | Cells after synthesis | Routed cells, without fill and taps | Outline (um) | Die area (um2) | Run |
 |---|---|---|---|---|---|
-| `acl_match` | 29,149 and 16 SRAMs | 31,075 | 156.7 x 205.2 | 32,145 and 32,145 | match-13 (26c2ca3) |
-| `acl_renc` | 13,585 | 14,739 | 108.9 x 41.0 | 4,468 and 4,316 | renc-6 (26c2ca3) |
-| `bosna_acl` | 2,459 and the action SRAM | 4,615 | 561.6 x 421.2 | 236,546 | top-6 (6bf397f) |
+| `acl_match` | 29,149 and 16 SRAMs | 30,625 | 171.1 x 187.9 | 32,148 | match-15 (403cad1) |
+| `acl_renc` | 13,585 | 14,663 | 108.9 x 41.0 | 4,468 | renc-8 (932250c) |
+| `bosna_acl` | 2,459 and the action SRAM | 4,814 | 515.8 x 386.6 | 199,432 | top-8 (e041d46) |
 
 ## Tools
 
