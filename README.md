@@ -12,8 +12,8 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -87.4 ps (`acl_match`), +5.3 ps (`acl_renc`), -8.4 ps (top); flat across the levels FLATSETUP | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Hold at FF | met | sign-off: -63.1 ps (`acl_match`, -62.5 ps at SS), +9.2 ps (`acl_renc`), -19.5 ps (top, -11.6 ps at SS); flat FLATHOLD | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -87.4 ps (`acl_match`), +5.3 ps (`acl_renc`), -8.4 ps (top); flat across the levels -79.4 ps (encoder key into the match key register) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46), flat on top-8 |
+| Hold at FF | met | sign-off: -63.1 ps (`acl_match`, -62.5 ps at SS), +9.2 ps (`acl_renc`), -19.5 ps (top, -11.6 ps at SS); flat -62.6 ps inside the match partitions (-77.2 ps at SS, -103.4 ps in mode shift, on the request into the encoder) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46), flat on top-8 |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-15 (403cad1) |
 | Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-15 (403cad1) |
 | Match utilization at first placement | 52% | 53.7% placed | match-15 (403cad1) |
