@@ -55,3 +55,20 @@ Sign-off of the top on the partitions' views:
    * - Clocks, port registers and slew
      - pass
      - pass
+
+Flat timing across the three levels (``scripts/flat_timing.sh``, from each
+level's sign-off netlist and parasitics, all four match instances):
+
+.. code-block:: text
+
+   flat_timing: summary func   SS     propagated      -79.4      -3883.4      -77.2     -28342.6        0  FAIL
+   flat_timing: summary func   FF     propagated        0.0          0.0      -62.6     -23256.4        0  FAIL
+   flat_timing: summary shift  SS     propagated        0.0          0.0     -103.4       -304.6        0  FAIL
+   flat_timing: summary shift  FF     propagated        0.0          0.0      -60.4       -342.6        0  FAIL
+
+The worst setup path runs from the encoder's key register to a match
+partition's key register (``u_renc/key_data[66]`` to ``u_match1/key_q[66]``),
+and the worst hold paths from the request port into the encoder's request
+register, where the top's own sign-off reads -11.6 ps, and inside the match
+partitions on the write registers of slice 3, as in run match-15. The update
+operands meet over their two cycles.
