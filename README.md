@@ -57,6 +57,8 @@ The project needs the machine's EDA tools on `PATH`: OpenROAD and the OpenROAD f
 | `make final-LEVEL` | One level to GDS (also `cts-`, `grt-`, `route-`, and `repair-`, the timing and slew repair on the routed database) |
 | `make proof-update-hold` | The formal proof that the update operands may be timed over two cycles |
 | `make eco-source` | The late change's sources: the tree copied into `build/eco/source` with the patches under `eco/` applied |
+| `make eco-final-acl_match`, `make eco-final-bosna_acl` | The late change on the routed match partition, and the top on four ECO instances (also `eco-signoff-` and `eco-flat-timing`) |
+| `make handoff` | The hand-off views of every level and of the ECO variants, into `build/handoff/LEVEL`, each with a manifest (also `handoff-LEVEL`) |
 | `make signoff-LEVEL` | The sign-off run of one level into `build/signoff/LEVEL`; add `SIGNOFF_ARGS=--record` to renew its figures in `runs/signoff.csv`, which the command writes |
 | `make place` | Every level through placement: partitions, their views, then the top |
 | `make place-acl_match` | One level through placement (also `synth-`, `floorplan-`) |
