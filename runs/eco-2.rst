@@ -48,7 +48,20 @@ unchanged, and left routing and slack open:
 The hold misses are the frozen database's own, grown by the ECO's hold
 repair, which cut the frozen misses from its work. The top was then built on
 the four ECO instances by merging the top's GDS of run top-8 again with the
-ECO partition's (``make eco-final-bosna_acl``). Not run: the ECO's bench,
-coverage and mutants at this commit (they ran at 8e625d1 on the same
-patches), the ECO partition's DRC and LVS, and flat timing with the ECO
-instances.
+ECO partition's (``make eco-final-bosna_acl``). Its sign-off, limited to
+placement, routing, slack, clocks, electrical, LVS, macros, levels and IR
+(``SIGNOFF FAIL``, 5 passed), read setup -54.2 ps at SS from the core reset
+synchronizer to ``u_match2/rst_n``, which now also loads the mask
+flip-flops, the frozen top's hold misses (-19.5 ps at FF), one VDD-to-VSS
+short inside the ECO partitions' GDS, and the ECO partition without a whole
+sign-off run of its own. Flat timing with the four ECO instances:
+
+.. code-block:: text
+
+   flat_timing: summary func   SS     propagated     -111.6     -18172.9      -97.4     -56775.6        0  FAIL
+   flat_timing: summary func   FF     propagated        0.0          0.0      -83.9     -62538.6        0  FAIL
+   flat_timing: summary shift  SS     propagated        0.0          0.0      -98.2       -301.6        0  FAIL
+
+Not run: the ECO's bench, coverage and mutants at this commit (they ran at
+8e625d1 on the same patches), the ECO partition's DRC, LVS and whole
+sign-off, and the ECO top's DRC, bench and mutants.
