@@ -55,6 +55,13 @@ Sign-off of the top on the partitions' views:
    * - Clocks, port registers and slew
      - pass
      - pass
+   * - DRC, markers in rules that stock blocks keep
+     - 2,154 in 15 rules
+     - 31 in 6 rules, inside the match partitions' GDS
+
+The top's sign-off ran whole at commit 89b41a5 (``SIGNOFF FAIL``, 24 checks
+passed), its LVS failing only on the pending row that the clean result
+retired.
 
 Flat timing across the three levels (``scripts/flat_timing.sh``, from each
 level's sign-off netlist and parasitics, all four match instances):
