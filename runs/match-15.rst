@@ -193,5 +193,5 @@ Sign-off ran whole on the final database at commit 403cad1
 The write registers of the strip-side slices, their clock tree reaching
 across the SRAMs, and the port registers' balance against the gated write
 registers are the next causes to work: the first two cost the hold, the
-third the port skew and the operands' setup. Not run: the scan flush of
-this partition.
+third the port skew and the operands' setup. The scan flush through every
+chain of the routed netlist passes (``scripts/scan_flush.sh``).

@@ -51,3 +51,6 @@ did.
    * - Setup at SS (sign-off)
      - -29.8 ps
      - met
+
+The scan flush through every chain of the routed netlist passes
+(``scripts/scan_flush.sh``).
