@@ -77,6 +77,14 @@ proc report_ends { } {
 
 source $::env(FLOW_LIB)/net_changes.tcl
 
+# Hand a database and the repair's constraints to the final stage
+proc hand_on { odb } {
+  set results $::env(RESULTS_DIR)
+  file copy -force $odb $results/5_route.odb
+  file copy -force $results/5_4_repair.sdc $results/5_route.sdc
+}
+
+
 # Run a command with its messages kept
 # An OpenROAD error reaches Tcl with its number alone, so the message that
 # names the net is read back from the log.
@@ -217,7 +225,7 @@ proc repair_routed { } {
   report_figures "before"
   report_ends
 
-  # Pass a routed database that meets its constraints on without repair
+  # Pass on a routed database that meets its constraints
   # The margins of the earlier stages are for estimated wires. On the
   # extracted ones a repair only rips up a clean route: 16 buffers for margin
   # alone gave the encoder's clean route 1,267 router violations (run renc-8).
@@ -231,8 +239,7 @@ proc repair_routed { } {
   if { $missed == 0 && [sta::max_slew_violation_count] == 0
        && [sta::max_capacitance_violation_count] == 0 } {
     step "nothing to repair, the routed database goes on as it is"
-    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
-    file copy -force $results/5_4_repair.sdc $results/5_route.sdc
+    hand_on $results/5_3_fillcell.odb
     return
   }
 
@@ -405,8 +412,7 @@ proc repair_routed { } {
     step "DROPPED, the repair left $violations_after router violations, more than the\
       $violations_before of the routed database, which goes on unrepaired\
       (5_4_repair_failed.odb kept)"
-    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
-    file copy -force $results/5_4_repair.sdc $results/5_route.sdc
+    hand_on $results/5_3_fillcell.odb
     return
   }
 
@@ -420,8 +426,7 @@ proc repair_routed { } {
   step "$changes, router violations $violations_before before and $violations_after after"
 
   # Hand the database to the final stage
-  file copy -force $results/5_4_repair.odb $results/5_route.odb
-  file copy -force $results/5_4_repair.sdc $results/5_route.sdc
+  hand_on $results/5_4_repair.odb
   step "wrote $results/5_route.odb in [expr { [clock seconds] - $start }] s"
 }
 
