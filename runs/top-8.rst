@@ -59,7 +59,7 @@ Sign-off of the top on the partitions' views:
      - 2,154 in 15 rules
      - 31 in 6 rules, inside the match partitions' GDS
 
-The top's sign-off ran whole at commit 89b41a5 (``SIGNOFF FAIL``, 24 checks
+The top's sign-off ran whole at commit e041d46 (``SIGNOFF FAIL``, 24 checks
 passed), its LVS failing only on the pending row that the clean result
 retired.
 
