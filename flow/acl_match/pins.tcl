@@ -58,10 +58,9 @@ foreach strap $straps {
     [expr { double([lindex $strap 0]) / $dbu - 0.064 }] [expr { double([lindex $strap 1]) / $dbu + 0.064 }]]
 }
 
-# Key bits 47:0 and the update port at the west channel
+# Key bits 47:0 at the west channel
 set_io_pin_constraint -region $west_mouth -group -order -pin_names [concat \
-  key_valid [bus key_data 0 47] \
-  upd_wr [bus upd_addr 0 2] [bus upd_op 0 2] upd_start upd_busy [bus upd_wdata 0 31]]
+  key_valid [bus key_data 0 47]]
 
 # Key bits 95:48 at the east channel
 set_io_pin_constraint -region $east_mouth -group -order -pin_names [bus key_data 48 95]
@@ -69,6 +68,13 @@ set_io_pin_constraint -region $east_mouth -group -order -pin_names [bus key_data
 # Local hit at the middle strip, below the encoder
 set_io_pin_constraint -region $strip_mouth -group -order -pin_names [concat \
   hit_valid hit_found [bus hit_index 0 7]]
+
+# Update port at the middle strip, below the update engine
+# At the west channel's mouth the operands crossed column 1's SRAM to their
+# registers at the strip's south end, and in run match-15 a hold buffer on
+# that wire left upd_wdata 87.4 ps short of setup at SS.
+set_io_pin_constraint -region $strip_mouth -group -order -pin_names [concat \
+  upd_wr [bus upd_addr 0 2] [bus upd_op 0 2] upd_start upd_busy [bus upd_wdata 0 31]]
 
 # Place pins on free M5 tracks, two tracks apart, from a track outwards
 proc free_track { x straps dbu } {

@@ -39,15 +39,29 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Fix setup
-# Hold was repaired on the clock tree. Repair here found 1,256 hold misses,
-# nearly all on scan enable pins, which sign-off holds constant in each mode,
-# and took 27 minutes.
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Fix hold with scan_en held low
+# On the routed estimate the clock of registers across an SRAM from their
+# clock gate comes later than the tree's own estimate: in run match-15 hold
+# was met after the tree and missed by 73.5 ps here. With scan_en free, as
+# the flow leaves it, repair found 1,256 misses on scan enable pins, which
+# are constant in both modes, and took 27 minutes. Held low, scan_en leaves
+# the chain links timed as well. Held high, it would open every clock gate,
+# which the platform's gate model then passes no clock edge through.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -hold
+unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
 # Check placement and antennas
 # The platform has no antenna diode, so antennas are left to the detailed
