@@ -7,27 +7,25 @@ set ::clock_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Read a partition's clock latency from its slow view
-# The view gives the latency inside the partition as the clock tree path of
-# its clock pin. The tree builder balances against the mean of the rise and
-# fall values, and so does this script.
+# Read a partition's mean clock arrival at the slow corner
+# The partition's view step writes it beside the slow timing model. The
+# model's own clock tree path gives the latest register instead, which in run
+# top-8 put the top's registers 100 ps after the match partitions' mean.
 proc view_latency { master_name } {
   foreach file $::env(SLOW_LIB_FILES) {
-    if { [file extension $file] != ".lib" } {
+    if { [file tail $file] != "${master_name}_slow.lib" } {
       continue
     }
-    set channel [open $file]
-    set text [read $channel]
+    set latency_file [file rootname $file].latency
+    if { ![file exists $latency_file] } {
+      utl::error FLW 972 "No mean clock arrival for $master_name in $latency_file"
+    }
+    set channel [open $latency_file]
+    set latency [string trim [read $channel]]
     close $channel
-    if { ![regexp "^library \\($master_name\\)" $text] } {
-      continue
-    }
-    if { [regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);} \
-            $text -> rise fall] } {
-      return [expr { ($rise + $fall) / 2.0 }]
-    }
+    return $latency
   }
-  utl::error FLW 971 "No clock tree path for $master_name in the slow views"
+  utl::error FLW 971 "No slow view of $master_name"
 }
 
 # Add a buffer and its output net
@@ -248,7 +246,7 @@ foreach iterm $tree_loads {
 }
 estimate_parasitics -placement
 
-# Measure the latest arrival inside a match partition
+# Aim the registers at the match partitions' mean arrival
 set match_latency [view_latency acl_match]
 set renc_latency [view_latency acl_renc]
 set target 0.0
@@ -302,12 +300,15 @@ puts [format "Partition clock: registers behind %d buffers, mean %.1f ps at SS" 
 # It is delayed to the registers' mean rather than to the match target,
 # because its request inputs count their budget from that mean, and its key
 # outputs have slack to spare towards the match partitions. The chain aims
-# 70 ps later than the mean. In run top-5 the extracted encoder pin came
-# 54 ps earlier against the mean than this estimate had it, and the request
-# path from the west pins to the encoder took 104 ps at the top, against the
-# 40 ps that the encoder's budget leaves it, so the request paths missed by
-# up to 71 ps. The key outputs give up the 16 ps beyond the correction.
-set renc_target [expr { [register_mean] + 70.0 }]
+# the encoder's mean 53 ps later than the registers' mean. In run top-5 the
+# extracted encoder pin came 54 ps earlier against the mean than this
+# estimate had it, and the request path from the west pins to the encoder
+# took 104 ps at the top, against the 40 ps that the encoder's budget leaves
+# it. Run top-8 aimed its latest register 70 ps late, which put its mean
+# 76 ps late on the extracted wires at SS, and the request paths then met
+# setup by 16.6 ps and missed hold by 11.6 ps. Their window is narrower than
+# the corners' spread, so the aim stays where it was, restated on the mean.
+set renc_target [expr { [register_mean] + 53.0 }]
 set renc_pin [$renc findITerm clk]
 lassign [$renc_pin getAvgXY] found renc_pin_x renc_pin_y
 set renc_chain [list [add_buffer partition_clock_renc_0 \

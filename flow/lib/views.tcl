@@ -22,6 +22,16 @@ read_sdc [file join $::env(CONSTRAINTS_DIR) $::env(DESIGN_NAME).func.sdc]
 file mkdir $::env(VIEWS_DIR)
 set view_base [file join $::env(VIEWS_DIR) $::env(DESIGN_NAME)]
 
+# Write the registers' mean clock arrival
+# The top aligns its own registers with each partition's mean rather than
+# with the latest register that the model's clock tree path gives, since the
+# port budgets of both levels count from their means.
+set latency_file ${view_base}_$view_corner.latency
+puts "Views: mean clock arrival to $latency_file"
+set channel [open $latency_file w]
+puts $channel [format %.1f [mean_clock_arrival clk]]
+close $channel
+
 # Write the outline, constraints, netlist and parasitics once, with the slow corner
 # The top reads the abstract from the results folder, and the hand-off takes
 # a copy of it.
