@@ -180,6 +180,29 @@ if { $unannotated + $floating != $listed } {
 }
 puts "flat_timing: $unannotated drivers with loads but without full parasitics, limit $unannotated_limit, and $floating drivers without loads, listed in $annotation_file"
 
+# Report the mean clock arrival of each level's registers
+# The port budgets of every level count from its own mean, so the levels'
+# means must agree for those budgets to add up across the boundary.
+set level_arrivals [dict create]
+set partition_instances [concat $renc_instances $match_instances]
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+  if { [get_property [get_cells -of_objects $pin] is_memory] } {
+    continue
+  }
+  set level top
+  foreach instance $partition_instances {
+    if { [string match $instance/* [get_full_name $pin]] } {
+      set level $instance
+    }
+  }
+  dict lappend level_arrivals $level [get_property $pin arrival_max_rise]
+}
+dict for {level values} $level_arrivals {
+  puts [format "flat_timing: %-8s %5d registers, late clock arrival mean %.1f, least %.1f, most %.1f" $level \
+    [llength $values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 # Report the worst paths of each check
 foreach {check delay} {setup max hold min} {
   puts "flat_timing: worst $check endpoints"
