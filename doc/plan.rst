@@ -120,6 +120,8 @@ Register clock tree
 
 In the match partition the tree builder puts the 27 clock gates on one tree and the 147 registers outside them on a tree of their own. It clusters sinks only on a tree of at least 200 sinks, so the second tree is a plain H-tree over the registers' bounding box. Its branch points fall on the SRAMs and are pushed to their edges, and one leaf stood 85 um from its registers at the south pins with 126 ps of clock slew (run match-12). The flow therefore regroups those registers after the tree: at most 16 a group within 30 um, each group under a buffer at its centre, fed from the tree net above the clock gates that brings it nearest the mean arrival of the gated registers, with a small delay buffer in front of any group or gated leaf that still comes early. The old leaves are then removed. On the placement of run match-13 this gives 73.6 ps of register skew at SS (90.6 ps before) and 48.4 ps of worst clock slew (126.4 ps), with estimated parasitics.
 
+The placer puts a slice's write clock gate between its enable in the strip and its registers, and the tree builder then roots the gated tree among the registers, so a gate could stand 41 um from its tree's root across an SRAM, driving that wire itself. In run match-15 this put slice 3's write registers 140 ps after the free-running registers. The flow therefore moves every clock gate whose tree's first buffers lie over 10 um away to stand beside them, so that a tree buffer drives the long wire to the gate instead.
+
 The rails of a channel end at the SRAM edge, a few microns short of the first strap in the channel, and the worst IR drop of run match-12 lay on clock buffers standing there. Every cell that drives a clock net is therefore kept at least 3.5 um from an SRAM's side.
 
 The chain ports of each level are buffered once the tree stands, because the flow buffers its ports before global placement, while those ports are still free.
@@ -127,7 +129,7 @@ The chain ports of each level are buffered once the tree stands, because the flo
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The top builds its tree in two parts. The partitions' and the action SRAM's clock pins come off the clock net before the tree builder runs, so that it builds the tree of the top's own registers alone. A trunk of BUFx12 every 100 um then runs from the clock port round the north of the encoder and along the channel to one leaf in each match column. Each match partition's view gives its internal clock latency, and the register tree is delayed behind a chain fed from the trunk until its mean meets the match pins' arrival plus that latency. The encoder hangs at the end of that chain and is delayed until its internal clock comes 70 ps after the registers' mean on the estimate. In run top-5 the extracted encoder came 54 ps earlier against the mean than the estimate had it, and the request path from the west pins needs more of the budget at the top than the encoder's budget leaves it, so the encoder's key outputs give up the rest.
+The top builds its tree in two parts. The partitions' and the action SRAM's clock pins come off the clock net before the tree builder runs, so that it builds the tree of the top's own registers alone. A trunk of BUFx12 every 100 um then runs from the clock port round the north of the encoder and along the channel to one leaf in each match column. Each partition's view step writes the mean clock arrival of its registers at each corner, and the register tree is delayed behind a chain fed from the trunk until its mean meets the match pins' arrival plus that mean, because the port budgets of both levels count from their means. The encoder hangs at the end of that chain and is delayed until its registers' mean comes 53 ps after the top registers' mean on the estimate. Run top-8 aimed the model's latest register instead (the clock tree path of the view), which put the top's registers 77 ps after the match partitions' mean and the encoder's 55 ps after the top's, on the extracted wires at SS. In run top-5 the extracted encoder came 54 ps earlier against the mean than the estimate had it, and the request path from the west pins needs more of the budget at the top than the encoder's budget leaves it, so the encoder's key outputs give up the rest.
 
 SRAM clock arrival
 ~~~~~~~~~~~~~~~~~~
@@ -265,7 +267,7 @@ Utilization means standard-cell area over the core less the macro footprints. Th
 Match partition
 ~~~~~~~~~~~~~~~
 
-The sixteen SRAMs (33.25 by 46.8 um) stand in four columns of four. Columns 0 and 1 face each other across a vertical channel, column 0 mirrored so that its pins are on its right edge, and columns 2 and 3 likewise. A middle strip between columns 1 and 2 holds the last AND level, the match vector, the priority encoder and the update engine, with 357 um2 kept free across the strip just above the middle by a placement blockage for the late change. No SRAM is turned, because their pins are M4 shapes on a 48 nm pitch and need horizontal access. The rows stack with no strip between them. Rows 0 and 2 are flipped (MX, or R180 in the mirrored columns), so that rows 0 and 1 put their read pins, which lie in the lowest 12.3 um of an upright SRAM's edge, side by side at their common edge, and rows 2 and 3 likewise. A flipped SRAM stands 0.024 um off the unflipped ones, which keeps its pins on M4 tracks. Slices 0 to 7 face the west channel and slices 8 to 15 the east one, a facing pair to a row, and the key enters at each channel's mouth on the south edge, so each slice's six address wires run up its own channel only.
+The sixteen SRAMs (33.25 by 46.8 um) stand in four columns of four. Columns 0 and 1 face each other across a vertical channel, column 0 mirrored so that its pins are on its right edge, and columns 2 and 3 likewise. A middle strip between columns 1 and 2 holds the last AND level, the match vector, the priority encoder and the update engine, with 357 um2 kept free across the strip just above the middle by a placement blockage for the late change. No SRAM is turned, because their pins are M4 shapes on a 48 nm pitch and need horizontal access. The rows stack with no strip between them. Rows 0 and 2 are flipped (MX, or R180 in the mirrored columns), so that rows 0 and 1 put their read pins, which lie in the lowest 12.3 um of an upright SRAM's edge, side by side at their common edge, and rows 2 and 3 likewise. A flipped SRAM stands 0.024 um off the unflipped ones, which keeps its pins on M4 tracks. Slices 0 to 7 face the west channel and slices 8 to 15 the east one, a facing pair to a row, and the key enters at each channel's mouth on the south edge, so each slice's six address wires run up its own channel only. The hit outputs and the update port leave at the strip's mouth, below the encoder and the update engine, with the clock, reset and scan pins in the middle of the edge.
 
 The outline follows from the synthesized cell area at 52% utilization. The height is that of the four rows, and the channels are 13.2 um wide, so the width comes to 171.1 um and the strip to 11.7 um (171.1 by 187.9 um, 32,148 um2). The AND of the sixteen read words is built as a tree along this floorplan: facing pairs and half channels where two rows' read pins meet, so that each half word forms at one of four points, then the channels and the last level in the strip. Each half word crosses the SRAM beside the strip on M6, the only free horizontal layer over an SRAM. Pins are on the south edge, facing the top's channel, with the clock, reset and scan at the strip's mouth.
 
