@@ -250,3 +250,30 @@ The match partition's SRAMs were rearranged after run match-14: the middle strip
      - Run match-15: the hit pins stand at the strip's mouth, and no pin or strap check of the floorplan fails.
 
 The reading found the row offsets on the M4 tracks, the columns on the site grid, the reserve at 357.5 um2, the utilization at 0.519 for the outline and 0.537 placed, and the setup margins after the tree sound: key to SRAM address 81.8 ps, SRAM write enable 132 ps, write data 307 ps, SRAM read to the match register 261 ps, update engine to the write-register clock gates 47.9 ps. The SRAM clocks arrive 21.5 to 49.7 ps ahead of each slice's earliest write register at FF, and the top places legally at the new outline with every channel at most 12 um.
+
+Review of the clock gate placement and the update port
+------------------------------------------------------
+
+After run match-15 the flow was changed in three places: every clock gate whose gated tree's first buffers lie over 10 um away moves beside them once the tree is built, the update port moves from the west channel's mouth to the middle strip's mouth, and global routing repairs hold with ``scan_en`` held low. One reading that had no part in the change worked it through on copies of the clock tree database of run match-15 and on the first database of run match-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The gate move asked a database box for its centre, which the box does not provide, so the clock tree stage stopped on the first clock gate and none of the move ever ran. The first start of run match-16 stopped there.
+     - high
+     - The centre is taken from the box's corners, as the leaf buffer step beside it does.
+     - Run match-16: five gates moved, 16.4 to 49.9 um, each onto its tree's root.
+   * - G-2
+     - A second hold repair with ``scan_en`` held high times nothing behind a clock gate, because the platform's gate model passes no clock edge with its test enable held, so 4,736 of the 4,899 register clock pins had no clock. The repair did not do what its comment said.
+     - low
+     - One repair with ``scan_en`` held low, which also keeps the chain links timed. The comment says so.
+     - Run match-16: 566 hold misses found at global route and repaired, with the scan inputs among them.
+
+The reading found the constraints written after the repair identical to those before it, the 42 update pins and 10 hit pins placed one track apart at the strip's mouth with no pin under a strap and the hand-placed pins where they were, and the key group now fitting at the west mouth, where run match-15 had warned of 66 places for 90 pins. The moved gates give up setup on their shared enable wire (42 to 66 ps left after the tree), which is margin and not a miss.
