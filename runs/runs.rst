@@ -436,3 +436,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 11,474 router violations
      - 1,020 cells added
      - ``eco-2.rst``
+   * - match-16
+     - 7c47a38
+     - sign-off, whole
+     - -31.7 (sign-off, SS)
+     - -136.4 (sign-off)
+     - +9.0 at FF (sign-off)
+     - 615
+     - 310 router violations, 54 DRC markers, 53 shorts
+     - 3,913 placed
+     - ``match-16.rst``
