@@ -177,10 +177,93 @@ proc mend_hold { buffer_cell } {
   step "$inserted buffers before [llength $ends] endpoints still missing hold, $mended of them met"
 }
 
+# Delay the clock of the port registers that come early
+# Sign-off holds every register on a port path within 40 ps of its clock's
+# mean arrival at the registers. In run match-16 the extracted tree put 19
+# port registers up to 41.3 ps ahead of the mean at SS, where the tree's
+# estimate had them within 25 ps. The early port registers under one leaf
+# get one buffer in front of their clock pins, which delays them by about
+# 20 ps. Clock gates are left alone, since a gate's delay would move every
+# register behind it.
+proc delay_early_port_registers { buffer_cell limit } {
+  set ports {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if { ![regexp {^(clk|pclk|scan_en|scan_in|scan_out)(\[|$)} [get_name $port]] } {
+      lappend ports $port
+    }
+  }
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from $ports -group_path_count 100000] {
+    dict set port_registers [file dirname [get_full_name [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $ports -group_path_count 100000] {
+    dict set port_registers [file dirname [get_full_name [get_property $path startpoint]]] 1
+  }
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set pins {}
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
+      if { ![get_property [get_cells -of_objects $pin] is_memory] } {
+        lappend pins $pin
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set leaves [dict create]
+    foreach pin $pins arrival $arrivals {
+      if { $arrival < $mean - $limit && [dict exists $port_registers [file dirname [get_full_name $pin]]] } {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    set delayed 0
+    dict for {net loads} $leaves {
+      insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
+        -buffer_name port_clock_delay -net_name port_clock_delay_net
+      incr delayed [llength $loads]
+    }
+    step [format "%s: %d port registers under %d leaves more than %.0f ps ahead of the mean of %.1f ps delayed" \
+      $clock_name $delayed [dict size $leaves] $limit $mean]
+  }
+}
+
+# Sum the negative slack of setup and hold over the corners
+proc negative_slack { } {
+  set total 0.0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach delay {max min} {
+      set total [expr { $total + [sta::total_negative_slack_scene_cmd $scene $delay] }]
+    }
+  }
+  return $total
+}
+
+# Count the corners that miss setup or hold, and the electrical misses
+proc misses { } {
+  set missed 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    if { [sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0 } {
+      incr missed
+    }
+  }
+  return [expr { $missed + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+}
+
 # Repair the routed database and route the changes
+# A second round repairs the first round's database in a session of its own,
+# when the first round is kept and leaves misses on the extracted wires.
 proc repair_routed { } {
   global block results
   set start [clock seconds]
+  set round [expr { [info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1 }]
+  set input [expr { $round == 1 ? "$results/5_3_fillcell.odb" : "$results/5_4_repair.odb" }]
+  set output [expr { $round == 1 ? "$results/5_4_repair.odb" : "$results/5_4_repair_2.odb" }]
+  step "round $round"
 
   # Remove the outputs of the route stage
   # They are a copy of the unrepaired database, which the final stage must
@@ -190,7 +273,7 @@ proc repair_routed { } {
   # Read the routed database
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  log_cmd read_db $results/5_3_fillcell.odb
+  log_cmd read_db $input
   set block [ord::get_db_block]
   if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
     source $::env(LAYER_PARASITICS_FILE)
@@ -199,10 +282,10 @@ proc repair_routed { } {
   }
   source $::env(FLOW_LIB)/global_route_layers.tcl
   set violations_before [router_violations $block]
-  step "read $results/5_3_fillcell.odb, $violations_before router violations"
+  step "read $input, $violations_before router violations"
 
   # Extract the routed wires
-  extract_corners $results/5_3_fillcell.odb repair_routed
+  extract_corners $input repair_routed
 
   # Read the level's flow constraints on the built tree
   # The port budgets then count from the registers' mean clock arrival on the
@@ -223,23 +306,17 @@ proc repair_routed { } {
     set_false_path -hold -from [get_ports scan_en]
   }
   report_figures "before"
+  set slack_before [negative_slack]
+  set electrical_before [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   report_ends
 
   # Pass on a routed database that meets its constraints
   # The margins of the earlier stages are for estimated wires. On the
   # extracted ones a repair only rips up a clean route: 16 buffers for margin
   # alone gave the encoder's clean route 1,267 router violations (run renc-8).
-  set missed 0
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    if { [sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0 } {
-      incr missed
-    }
-  }
-  if { $missed == 0 && [sta::max_slew_violation_count] == 0
-       && [sta::max_capacitance_violation_count] == 0 } {
+  if { [misses] == 0 } {
     step "nothing to repair, the routed database goes on as it is"
-    hand_on $results/5_3_fillcell.odb
+    hand_on $input
     return
   }
 
@@ -274,6 +351,7 @@ proc repair_routed { } {
   # at first, as on the clock tree, and plain buffers finish where one more
   # delay cell would break setup.
   est::set_parasitics_src placement
+  delay_early_port_registers BUFx2_ASAP7_75t_L 30
   repair_design_helper
   repair_timing_estimated -setup
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -410,24 +488,43 @@ proc repair_routed { } {
   if { $violations_after > $violations_before } {
     write_db $results/5_4_repair_failed.odb
     step "DROPPED, the repair left $violations_after router violations, more than the\
-      $violations_before of the routed database, which goes on unrepaired\
+      $violations_before of its input, which goes on unrepaired\
       (5_4_repair_failed.odb kept)"
-    hand_on $results/5_3_fillcell.odb
+    hand_on $input
     return
   }
 
   # Write the repaired database
-  write_db $results/5_4_repair.odb
+  write_db $output
 
   # Time the repaired wires
-  extract_corners $results/5_4_repair.odb repair_repaired
+  extract_corners $output repair_repaired
   report_figures "after"
   report_ends
   step "$changes, router violations $violations_before before and $violations_after after"
 
+  # Drop a repair that leaves more negative slack or more electrical misses
+  # A second round on the top's request paths, whose setup and hold windows
+  # overlap across the corners, doubled the negative hold slack at FF (run
+  # top-9).
+  set slack_after [negative_slack]
+  set electrical_after [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  if { $slack_after < $slack_before || $electrical_after > $electrical_before } {
+    step [format "DROPPED, negative slack %s ps and %d electrical misses after, against %s ps and %d before;\
+      its input goes on (%s kept)" [sta::format_time $slack_after 1] $electrical_after \
+      [sta::format_time $slack_before 1] $electrical_before [file tail $output]]
+    hand_on $input
+    return
+  }
+
   # Hand the database to the final stage
-  hand_on $results/5_4_repair.odb
+  hand_on $output
   step "wrote $results/5_route.odb in [expr { [clock seconds] - $start }] s"
+
+  # Repair once more where misses are left
+  if { $round == 1 && [misses] > 0 } {
+    exec env REPAIR_ROUND=2 {*}$::env(OPENROAD_CMD) -no_splash $::repair_script >@ stdout 2>@ stderr
+  }
 }
 
 if { [info exists ::env(REPAIR_EXTRACT_SPEF)] } {
