@@ -183,8 +183,10 @@ proc mend_hold { buffer_cell } {
 # port registers up to 41.3 ps ahead of the mean at SS, where the tree's
 # estimate had them within 25 ps. The early port registers under one leaf
 # get one buffer in front of their clock pins, which delays them by about
-# 20 ps. Clock gates are left alone, since a gate's delay would move every
-# register behind it.
+# 20 ps. A BUFx2 there gave three of the top's registers 70.2 ps of clock
+# slew at TT, against 60 ps (run top-9), so the buffer is a BUFx4f. Clock
+# gates are left alone, since a gate's delay would move every register
+# behind it.
 proc delay_early_port_registers { buffer_cell limit } {
   set ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -351,7 +353,7 @@ proc repair_routed { } {
   # at first, as on the clock tree, and plain buffers finish where one more
   # delay cell would break setup.
   est::set_parasitics_src placement
-  delay_early_port_registers BUFx2_ASAP7_75t_L 30
+  delay_early_port_registers BUFx4f_ASAP7_75t_L 30
   repair_design_helper
   repair_timing_estimated -setup
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
