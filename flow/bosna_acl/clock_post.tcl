@@ -56,7 +56,10 @@ proc arrival { iterm } {
 # 50 um or more the far pins came to 85 ps of slew at the typical corner,
 # against 60 ps at sign-off. Such a leaf gets a twin fed from the same net,
 # which takes the registers beyond the median along the longer side, so that
-# both halves keep the same number of buffers from the root.
+# both halves keep the same number of buffers from the root. A buffer with
+# fewer than four registers moves to their centre instead, since in run top-9
+# a tree buffer stood 86 um from its three bridge registers, with 73.4 ps of
+# clock slew at the typical corner.
 set split 0
 for { set round 1 } { $round <= 3 } { incr round } {
   set slow_nets {}
@@ -80,6 +83,14 @@ for { set round 1 } { $round <= 3 } { incr round } {
       }
     }
     if { [llength $sinks] < 4 } {
+      set leaf [$driver getInst]
+      set x [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]) }]
+      set y [expr { round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]) }]
+      lassign [$leaf getLocation] leaf_x leaf_y
+      if { abs($x - $leaf_x) + abs($y - $leaf_y) > 20 * [$block getDbUnitsPerMicron] } {
+        $leaf setLocation $x $y
+        incr round_split
+      }
       continue
     }
     set box [$net getTermBBox]
@@ -109,7 +120,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   incr split $round_split
   estimate_parasitics -placement
 }
-puts "Clock: $split leaf buffers split for slew"
+puts "Clock: $split leaf buffers split or moved for slew"
 
 # Find the clock net, the encoder and the match columns
 set clock_net ""

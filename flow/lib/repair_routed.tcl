@@ -183,10 +183,9 @@ proc mend_hold { buffer_cell } {
 # port registers up to 41.3 ps ahead of the mean at SS, where the tree's
 # estimate had them within 25 ps. The early port registers under one leaf
 # get one buffer in front of their clock pins, which delays them by about
-# 20 ps. A BUFx2 there gave three of the top's registers 70.2 ps of clock
-# slew at TT, against 60 ps (run top-9), so the buffer is a BUFx4f. Clock
-# gates are left alone, since a gate's delay would move every register
-# behind it.
+# 20 ps. Clock gates and partitions are left alone, since their delay would
+# move every register behind them: in run top-9 the encoder's clock pin took
+# one.
 proc delay_early_port_registers { buffer_cell limit } {
   set ports {}
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -206,7 +205,8 @@ proc delay_early_port_registers { buffer_cell limit } {
     set pins {}
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
-      if { ![get_property [get_cells -of_objects $pin] is_memory] } {
+      set cell [get_cells -of_objects $pin]
+      if { ![get_property $cell is_memory] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
         lappend pins $pin
         lappend arrivals [get_property $pin arrival_max_rise]
       }
