@@ -446,3 +446,43 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 310 router violations, 54 DRC markers, 53 shorts
      - 3,913 placed
      - ``match-16.rst``
+   * - top-9
+     - a6e3fb4, on match-16 and renc-8
+     - sign-off, stopped in DRC
+     - -6.9 (sign-off, SS)
+     - -
+     - -11.7 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - -
+     - ``top-10.rst``
+   * - flat on top-9
+     - a6e3fb4, top-9, match-16 and renc-8
+     - flat timing, both modes, SS and FF
+     - -102.8 (SS)
+     - -
+     - -9.7 at FF
+     - -
+     - -
+     - -
+     - ``top-10.rst``
+   * - top-10
+     - aee2ecd, on match-16 and renc-8
+     - sign-off
+     - -6.5 (sign-off, SS)
+     - -
+     - -8.9 at FF (sign-off)
+     - 0
+     - 0 router violations
+     - 669 (sign-off cell area)
+     - ``top-10.rst``
+   * - match-17
+     - aee2ecd
+     - final stage, stopped with the machine
+     - -29.2 (repair, SS)
+     - -94.2 (repair)
+     - met (repair)
+     - -
+     - 259 router violations
+     - -
+     - ``top-10.rst``

@@ -2,9 +2,9 @@
 
 Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline of a router line card. It takes one IPv4 five-tuple lookup on every cycle of a 1.25 GHz clock, encodes the two port numbers against programmable range tables, looks the 96-bit key up in 1,024 ternary rules held in 64 SRAMs, and returns the winning rule's index and 32-bit action eleven cycles later. It is built in ASAP7 as a hierarchy: the top `bosna_acl`, one range-encoder partition `acl_renc` and four match partitions `acl_match`.
 
-![Routed top level, run top-8](runs/bosna_acl_route.png)
+![Routed top level, run top-9](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, at commit 932250c). The match partition's SRAMs now stand with the middle strip between columns 1 and 2 and the rows in pairs that put their read pins side by side (plan, Match partition). Its detailed router came down from 18,522 violations to 342, its DRC markers from 2,005 to 65 and its shorts from 699 to 48 (runs match-13 and match-15), but it still misses setup by 87.4 ps and hold by 63.1 ps, and its port registers stand up to 67 ps from the registers' mean against 40 ps. The top was rebuilt at its new outline, 515.8 by 386.6 um, on these two partitions and routes clean (run top-8). `signoff/pending` lists every open item with its figure and cause.
+The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition meets hold in both modes but misses setup by 31.7 ps on 16 write-data endpoints, 19 of its 323 port registers stand over 40 ps from the registers' mean (worst 41.3 ps), and its router leaves 310 violations, 54 DRC markers and 53 shorts in one spot of the east channel (run match-16). The top on these two partitions routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end, and run match-17, with the two-round repair on the routed database, stopped before its sign-off.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change. Since the freeze, only a comment in `rtl/acl_match.sv` has changed, after the review of the new arrangement.
 
@@ -12,19 +12,19 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -87.4 ps (`acl_match`), +5.3 ps (`acl_renc`), -8.4 ps (top); flat across the levels -79.4 ps (encoder key into the match key register) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46), flat on top-8 |
-| Hold at FF | met | sign-off: -63.1 ps (`acl_match`, -62.5 ps at SS), +9.2 ps (`acl_renc`), -19.5 ps (top, -11.6 ps at SS); flat -62.6 ps inside the match partitions (-77.2 ps at SS, -103.4 ps in mode shift, on the request into the encoder) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46), flat on top-8 |
-| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-15 (403cad1) |
-| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-15 (403cad1) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -31.7 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top); flat across the levels -102.8 ps (encoder key into the match key register) | match-16 (7c47a38, signed off at 834eaed), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 |
+| Hold at FF | met | sign-off: +9.0 ps (`acl_match`, met at SS too), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-16, renc-8, top-10, flat on top-9 |
+| Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-16 (834eaed) |
+| Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-16 (834eaed) |
 | Match utilization at first placement | 52% | 53.7% placed | match-15 (403cad1) |
 | Encoder utilization at first placement | 58% | 56.1% placed | renc-8 (932250c) |
 | Top outline | 4:3, at most 236,600 um2 | 515.8 x 386.6 um, 199,432 um2 | top-8 (e041d46) |
 | Channels between partitions | at most 12 um | 10.8 um | top-8 (e041d46) |
 | SLVT share | at most 25% of cells | 0.6% (`acl_match`), 1.2% (`acl_renc`), 5.7% (top) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Match routing in M1 to M6 | routes | global route overflow 716, kept; 342 router violations in the database after 12 detailed rounds, DRC 65 markers in 5 rules, 48 shorts | match-15 (403cad1) |
+| Match routing in M1 to M6 | routes | global route overflow 615, kept; 466 router violations after 13 detailed rounds and 310 after the post-route repair, DRC 54 markers in 5 rules, 53 shorts | match-16 (7c47a38) |
 | Encoder routing | routes | 0 router violations after 10 detailed rounds, DRC and LVS clean | renc-8 (932250c) |
 | Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,148 (`acl_match`), 4,468 (`acl_renc`), 199,432 (top) um2 | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.343% VDD (`acl_match`, 58.9 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.438% VDD (`acl_match`, 59.0 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-16 (834eaed), renc-8 (932250c), top-8 (e041d46) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
 
@@ -32,7 +32,7 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1). The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1); it has not been run again on the database of run match-16. The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
 
 ## Size and outlines
 
