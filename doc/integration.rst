@@ -58,7 +58,7 @@ Clock latency at the pins
 
 The block balances its clock tree itself. Its registers see ``clk`` at the mean arrival given below, counted from the clock pin (about 770 ps at SS in run top-7), and the port budgets count from that mean. To time the interface, treat the block's ``clk`` pin as a clock sink with that insertion delay. Your tree must then bring the edge to the pin earlier than to your registers beside the block, by that amount. The timing views give this latency as the clock tree path of the clock pin, and a tree builder or timer that reads them balances the block with the rest of the chip. ``pclk`` is treated in the same way.
 
-The top's registers on port paths stand within 5% of the period (40 ps for ``clk``) of the mean at each corner, which lets one budget hold for every port register. Inside the block, 19 port registers of the match partition miss this limit, by up to 1.3 ps (run match-16, see Sign-off status), which affects only the key and hit crossings inside the block.
+The top's registers on port paths stand within 5% of the period (40 ps for ``clk``) of the mean at each corner, which lets one budget hold for every port register. The match partition's port registers stand within 27.7 ps of their mean at every corner (run match-18).
 
 .. include:: integration_tables.rst
    :start-after: .. [latency]
@@ -133,7 +133,7 @@ Check them again once memory views with corners are available, and do not sign t
 Sign-off status
 ---------------
 
-The block is not signed off, and neither is the match partition; the range encoder is (SIGNOFF PASS, run renc-8). Each open item stands in ``signoff/pending`` with its figure and run, and you should read it before you rely on a figure on this page. In short, the match partition's detailed route leaves 310 violations in one spot of its east channel, with 54 DRC markers and 53 shorts (VDD and VSS among them), which the top sees through its GDS, and it misses setup by 31.7 ps (run match-16). The top misses setup by 6.5 ps and hold by 8.9 ps at FF on the request paths into the encoder (run top-10), and flat timing across the levels misses setup by 102.8 ps on the key and hold by 9.7 ps at FF (top-9). 19 of the match partition's 323 port registers stand up to 41.3 ps from the mean clock, against 40 ps. The late change to the match partition is not signed off either. The tables below still come from the runs that the section Where the figures come from names, and were not written again for the later runs.
+The block is not signed off, and neither is the match partition; the range encoder is (SIGNOFF PASS, run renc-8). Each open item stands in ``signoff/pending`` with its figure and run, and you should read it before you rely on a figure on this page. In short, the match partition's detailed route leaves 207 violations in its east channel, with 32 DRC markers and 33 shorts (VDD to a signal among them), which the top sees through its GDS, and it misses setup by 5.8 ps (run match-18). The top misses setup by 6.5 ps and hold by 8.9 ps at FF on the request paths into the encoder (run top-10), and flat timing across the levels misses setup by 102.8 ps on the key and hold by 9.7 ps at FF (top-9). The late change to the match partition is not signed off either. The tables below still come from the runs that the section Where the figures come from names, and were not written again for the later runs.
 
 In the verdict, ``open`` means that the check fails under a row of ``signoff/pending``, and ``fail`` that it fails with no row. A check whose only failing item is ``pending/*`` passes in itself, and the pending row that the run read had nothing left to cover.
 

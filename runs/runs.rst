@@ -486,3 +486,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 259 router violations
      - -
      - ``top-10.rst``
+   * - match-18
+     - aee2ecd, from an empty build folder
+     - sign-off, whole
+     - -5.8 (sign-off, SS)
+     - -7.3 (sign-off)
+     - +10.0 (sign-off)
+     - 615
+     - 207 router violations, 32 DRC markers, 33 shorts
+     - 4,151 (sign-off cell area)
+     - ``match-18.rst``
