@@ -35,8 +35,9 @@ The repair on the routed database, both rounds kept:
 After the second round the write-data paths of slice 10 meet setup, and the
 worst path is the key's valid bit into its clock gate. Sign-off ran whole in the same ``make signoff`` (``SIGNOFF
 FAIL``, 22 checks passed; ``clocks`` failed only on the pending row that its
-result retires, and ``record`` on the changed setup figure, which a second
-run with ``--record`` renewed):
+result retires, and ``record`` on the changed setup figure; a second run with ``--record``
+renewed the figures and read ``SIGNOFF OPEN``, 23 checks passed, every miss
+listed in ``signoff/pending``):
 
 .. list-table::
    :header-rows: 1
