@@ -7,7 +7,7 @@ repair of commit a6e3fb4: up to two rounds, the second in a session of its
 own, and a BUFx4f in front of the clock pins of port registers that come
 more than 30 ps ahead of the registers' mean.
 
-Every stage up to the route repeated run match-16, which was built at
+Its first repair round repeated that of run match-17 line for line, and every stage up to the route repeated run match-16, which was built at
 commit 7c47a38 with the same pinned thread counts: the same five clock gates
 moved (16.4 to 49.9 um), the same 12 leaf buffers moved, and the detailed
 router ended on the same counts:

@@ -2,7 +2,7 @@
 
 Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline of a router line card. It takes one IPv4 five-tuple lookup on every cycle of a 1.25 GHz clock, encodes the two port numbers against programmable range tables, looks the 96-bit key up in 1,024 ternary rules held in 64 SRAMs, and returns the winning rule's index and 32-bit action eleven cycles later. It is built in ASAP7 as a hierarchy: the top `bosna_acl`, one range-encoder partition `acl_renc` and four match partitions `acl_match`.
 
-![Routed top level, run top-9](runs/bosna_acl_route.png)
+![Routed top level, run top-9 (a6e3fb4)](runs/bosna_acl_route.png)
 
 The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition, built from an empty build folder at commit aee2ecd, meets hold in both modes and its port-register skew (27.7 ps worst against 40 ps), misses setup by 5.8 ps on 4 endpoints, has 22 pins over the slew limit, and its router leaves 207 violations, 32 DRC markers and 33 shorts in one spot of the east channel and beside slice 10 (run match-18). The top on the partitions of runs match-16 and renc-8 routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end: the one at aee2ecd ran the match partition through its sign-off (run match-18) and was still routing the encoder when the session stopped.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -5.8 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top, on match-16); flat across the levels -102.8 ps (encoder key into the match key register) | match-18 (aee2ecd), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 |
-| Hold at FF | met | sign-off: +10.0 ps (`acl_match`, met at SS too), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-18, renc-8, top-10, flat on top-9 |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -5.8 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top, on match-16); flat across the levels -102.8 ps (encoder key into the match key register) | match-18 (aee2ecd), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
+| Hold at FF | met | sign-off: +10.0 ps (`acl_match`, met at SS too), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-18 (aee2ecd), renc-8 (932250c), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-18 (aee2ecd) |
 | Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-18 (aee2ecd) |
 | Match utilization at first placement | 52% | 53.7% placed | match-15 (403cad1) |
