@@ -270,7 +270,8 @@ targets: $(addprefix final-,$(PARTITIONS) $(TOP)) signoff-$(TOP)
 # project's own checks
 .PHONY: signoff
 signoff: flat-timing targets xcheck xcheck-spoiled proof-update-hold \
-  $(addprefix scan-flush-,$(PARTITIONS) $(TOP)) scan-flush-spoiled check-floorplan-spoiled
+  $(addprefix scan-flush-,$(PARTITIONS) $(TOP)) scan-flush-spoiled check-floorplan-spoiled \
+  eco-flat-timing eco-count-spoiled handoff
 
 # ECO of the rule-valid mask
 # The source folders are copied into build/eco/source and the patches under
@@ -353,13 +354,17 @@ eco-place-acl_match: eco-synth-acl_match
 
 # Repair with the frozen logic held, legalization with the unchanged cells
 # locked and a global route, then detailed route of the nets without wires
-# and fill
+# and fill, and timing repair on the extracted routed wires as in the frozen
+# flow
 eco-route-acl_match: eco-place-acl_match
 	$(call stage,acl_match_eco,repair) "$(ECO_WORK)/place.stamp $(call sdc,acl_match) $(call settings,acl_match) \
 	  flow/lib/eco_repair.tcl flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl flow/lib/clock_wire.tcl" \
 	  $(call eco_tcl,eco_repair.tcl)
 	$(call stage,acl_match_eco,route) "$(ECO_WORK)/repair.stamp $(call settings,acl_match) flow/lib/eco_route.tcl flow/lib/net_changes.tcl" \
 	  $(call eco_tcl,eco_route.tcl)
+	$(call stage,acl_match_eco,routed_repair) "$(ECO_WORK)/route.stamp $(call settings,acl_match) flow/lib/repair_routed.tcl \
+	  flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl $(call sdc,acl_match)" \
+	  $(call eco_tcl,repair_routed.tcl)
 
 # Extraction, final report and GDS of the ECO database, its report at each
 # corner and its instance changes against the frozen database
@@ -367,7 +372,7 @@ eco_count = ECO_FROZEN_ODB=$(ECO_FROZEN)/6_final.odb ECO_ODB=$(1) \
   openroad -threads 4 -exit -no_init flow/lib/eco_count.tcl
 
 eco-final-acl_match: eco-route-acl_match
-	$(call stage,acl_match_eco,final) "$(ECO_WORK)/route.stamp $(call settings,acl_match) flow/lib/orfs.mk" \
+	$(call stage,acl_match_eco,final) "$(ECO_WORK)/routed_repair.stamp $(call settings,acl_match) flow/lib/orfs.mk" \
 	  $(call eco_orfs) do-final-gds
 	$(call after_stage,acl_match_eco,final,report,$(call eco_tcl,report_final.tcl))
 	$(call after_stage,acl_match_eco,final,count,ECO_COUNT_REPORT=$(ECO_WORK)/reports/asap7/acl_match/base/eco_count.txt \
@@ -388,9 +393,9 @@ eco-abstract-acl_match: eco-final-acl_match
 	$(call stage,acl_match_eco,abstract) "$(ECO_WORK)/final.stamp $(call sdc,acl_match) flow/lib/orfs.mk flow/lib/views.tcl" \
 	  $(call eco_orfs) do-views VIEWS_DIR=$(CURDIR)/$(ECO_WORK)/views
 
-# Layout sign-off of the ECO database
-eco-signoff-acl_match: eco-final-acl_match
-	signoff run signoff/acl_match_eco.toml -j 4 --out build/eco/signoff_layout --only frozen,placement,routing,slack
+# Sign-off of the ECO partition, whole, with the patched bench
+eco-signoff-acl_match: eco-final-acl_match eco-source
+	signoff run signoff/acl_match_eco.toml -j 4 --out build/signoff/acl_match_eco $(SIGNOFF_ARGS)
 
 # Top on the ECO partitions
 # The ECO keeps the match partition's outline and pins, so the top keeps its
@@ -432,16 +437,16 @@ HANDOFF ?= build/handoff
 handoff_level = FLOW_HOME=$(FLOW_HOME) scripts/handoff.sh $(1) $(HANDOFF)
 
 .PHONY: handoff handoff-acl_match_eco handoff-$(TOP)_eco
-handoff-%: abstract-%
+handoff-%: abstract-% signoff-%
 	$(call handoff_level,$*)
 
-handoff-$(TOP): final-$(TOP) $(addprefix abstract-,$(PARTITIONS))
+handoff-$(TOP): final-$(TOP) $(addprefix abstract-,$(PARTITIONS)) signoff-$(TOP)
 	$(call handoff_level,$(TOP))
 
-handoff-acl_match_eco: eco-abstract-acl_match
+handoff-acl_match_eco: eco-abstract-acl_match eco-signoff-acl_match
 	$(call handoff_level,acl_match_eco)
 
-handoff-$(TOP)_eco: eco-final-$(TOP)
+handoff-$(TOP)_eco: eco-final-$(TOP) eco-signoff-$(TOP)
 	$(call handoff_level,$(TOP)_eco)
 
 handoff: $(addprefix handoff-,$(PARTITIONS) $(TOP)) handoff-acl_match_eco handoff-$(TOP)_eco
@@ -449,5 +454,5 @@ handoff: $(addprefix handoff-,$(PARTITIONS) $(TOP)) handoff-acl_match_eco handof
 # Flat timing of the hierarchy with the four ECO instances
 .PHONY: eco-flat-timing
 eco-flat-timing: eco-signoff-acl_match eco-signoff-$(TOP) signoff-acl_renc
-	scripts/flat_timing.sh -t build/signoff/$(TOP)_eco -m build/eco/signoff_layout -r build/signoff/acl_renc \
+	scripts/flat_timing.sh -t build/signoff/$(TOP)_eco -m build/signoff/acl_match_eco -r build/signoff/acl_renc \
 	  -o build/flat_timing_eco

@@ -42,7 +42,7 @@ case $level in
   acl_match_eco)
     design=acl_match
     work=$build/acl_match_eco
-    signoff=$build/eco/signoff_layout ;;
+    signoff=$build/signoff/acl_match_eco ;;
   bosna_acl_eco)
     design=bosna_acl
     work=$build/bosna_acl_eco

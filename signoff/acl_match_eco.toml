@@ -50,7 +50,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chained after synthesis, and the RTL ties scan_out low"
 
-# Frozen layout of run match-13
+# Frozen layout of the match partition
 # The ECO adds the mask, its clock gates and its AND gates, and may move,
 # resize or buffer cells around them, so only the outline and the pin shapes
 # are held exactly.

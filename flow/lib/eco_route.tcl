@@ -18,17 +18,16 @@ foreach net [$block getNets] {
 puts "ECO: $unrouted nets to route, every other net keeps its wires"
 
 # Route the nets without wires, then repair around them
-# On a routed block the router's rounds 0 to 2 route only the nets without
-# wires and keep every other wire fixed. Those rounds left 52,272 violations
-# here against the frozen route's 18,648, so one round of ordinary repair
-# follows them, which may move frozen wires near a violation. The flow's
-# DETAILED_ROUTE_END_ITERATION does not reach a do-tcl session (it reads 64
-# there), so the last round is given here.
+# On a routed block the router's first rounds route only the nets without
+# wires and keep every other wire fixed. Three rounds left 11,474 violations
+# on the mask's nets (run eco-2), so the router runs to its own end, which
+# may move frozen wires near a violation. The repair stage then times the
+# routed change on extracted wires.
 # A pin that the router finds without access stops it (DRT-1231), on nets
 # that the change did not touch. Those nets lose their wires and the route
 # runs again.
 set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter 3 -or_seed $::env(OR_SEED) -verbose 1]
+  -or_seed $::env(OR_SEED) -verbose 1]
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { detailed_route {*}$arguments } message]
@@ -56,6 +55,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-puts "ECO: wrote $::env(RESULTS_DIR)/5_route.odb"
+write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+puts "ECO: wrote $::env(RESULTS_DIR)/5_3_fillcell.odb"
