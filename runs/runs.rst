@@ -496,3 +496,23 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 207 router violations, 32 DRC markers, 33 shorts
      - 4,151 (sign-off cell area)
      - ``match-18.rst``
+   * - match-19
+     - 3b8762a, from an empty build folder
+     - sign-off, whole
+     - -5.8 (sign-off, SS)
+     - -7.3 (sign-off)
+     - +10.0 (sign-off)
+     - 615
+     - 207 router violations, 32 DRC markers, 33 shorts
+     - 4,151 (sign-off cell area)
+     - ``match-19.rst``
+   * - match-19 router trial
+     - 3b8762a, the route stage's database of match-19 routed on
+     - detailed route, still running when recorded
+     - -
+     - -
+     - -
+     - -
+     - 44 router violations after round 22 (466 at the start)
+     - -
+     - ``match-19.rst``

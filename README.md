@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-9 (a6e3fb4)](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition, built from an empty build folder at commit aee2ecd, meets hold in both modes and its port-register skew (27.7 ps worst against 40 ps), misses setup by 5.8 ps on 4 endpoints, has 22 pins over the slew limit, and its router leaves 207 violations, 32 DRC markers and 33 shorts in one spot of the east channel and beside slice 10 (run match-18). The top on the partitions of runs match-16 and renc-8 routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end: the one at aee2ecd ran the match partition through its sign-off (run match-18) and was still routing the encoder when the session stopped.
+The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition, built from an empty build folder at commit aee2ecd (run match-18) and again, with every figure the same, at 3b8762a (run match-19), meets hold in both modes and its port-register skew (27.7 ps worst against 40 ps), misses setup by 5.8 ps on 4 endpoints, has 22 pins over the slew limit, and its router leaves 207 violations, 32 DRC markers and 33 shorts at the read pins of column 2 in the east channel. The route stage stopped the router after round 12; routed on from there in a trial, it went from 466 violations to 62 by round 21 (run match-19), so the route stage now lets the router run to its own end, which has not yet been built whole. The top on the partitions of runs match-16 and renc-8 routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end: those at aee2ecd and 3b8762a ran the match partition through its sign-off (runs match-18 and match-19) and were still routing the encoder, whose route takes about four hours, when they were stopped.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change. Since the freeze, only a comment in `rtl/acl_match.sv` has changed, after the review of the new arrangement.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -5.8 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top, on match-16); flat across the levels -102.8 ps (encoder key into the match key register) | match-18 (aee2ecd), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
-| Hold at FF | met | sign-off: +10.0 ps (`acl_match`, met at SS too), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-18 (aee2ecd), renc-8 (932250c), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -5.8 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top, on match-16); flat across the levels -102.8 ps (encoder key into the match key register) | match-18 (aee2ecd) and match-19 (3b8762a), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
+| Hold at FF | met | sign-off: +10.0 ps (`acl_match`, met at SS too), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-18 (aee2ecd) and match-19 (3b8762a), renc-8 (932250c), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-18 (aee2ecd) |
 | Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-18 (aee2ecd) |
 | Match utilization at first placement | 52% | 53.7% placed | match-15 (403cad1) |
@@ -21,7 +21,7 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 | Top outline | 4:3, at most 236,600 um2 | 515.8 x 386.6 um, 199,432 um2 | top-8 (e041d46) |
 | Channels between partitions | at most 12 um | 10.8 um | top-8 (e041d46) |
 | SLVT share | at most 25% of cells | 0.6% (`acl_match`), 1.2% (`acl_renc`), 5.7% (top) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Match routing in M1 to M6 | routes | global route overflow 615, kept; 466 router violations after 13 detailed rounds and 207 after two post-route repair rounds, DRC 32 markers in 6 rules, 33 shorts | match-18 (aee2ecd) |
+| Match routing in M1 to M6 | routes | global route overflow 615, kept; 466 router violations after 13 detailed rounds and 207 after two post-route repair rounds, DRC 32 markers in 6 rules, 33 shorts; routed on in a trial, 62 after round 21 | match-18 (aee2ecd) and match-19 (3b8762a) |
 | Encoder routing | routes | 0 router violations after 10 detailed rounds, DRC and LVS clean | renc-8 (932250c) |
 | Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,148 (`acl_match`), 4,468 (`acl_renc`), 199,432 (top) um2 | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
 | Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.438% VDD (`acl_match`, 59.0 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-18 (aee2ecd), renc-8 (932250c), top-8 (e041d46) |
@@ -32,7 +32,7 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1); it has not been run again on the database of run match-16. The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1); it has not been run to its end on a later database. Its route now lets the router run to its own end, and the frozen flow's repair on extracted wires follows it (`flow/lib/repair_routed.tcl`); on the database of run match-19 its first three rounds went from 12,372 to 5,039 violations before the run was stopped, so there are no figures from it yet. The ECO partition is now signed off whole with its patched bench (`make eco-signoff-acl_match`, into `build/signoff/acl_match_eco`). The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
 
 ## Size and outlines
 
@@ -53,7 +53,7 @@ The project needs the machine's EDA tools on `PATH`: OpenROAD and the OpenROAD f
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, mutants and coverage at every level, the four-state reset check, the match partition through placement with its floorplan, chain and scan flush checks and their spoiled inputs, and the early sign-off of every level |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off run of each, flat timing, the targets script, the scan flush of every level, the four-state check and the update-operand proof |
+| `make -k signoff` | Every level from a clean checkout to GDS, the sign-off run of each, flat timing, the targets script, the scan flush of every level, the four-state check and the update-operand proof, then the late change's ECO with its sign-off and flat timing, and the hand-off views. A sign-off that fails exits non-zero, so `-k` lets the other levels go on |
 | `make final-LEVEL` | One level to GDS (also `cts-`, `grt-`, `route-`, and `repair-`, the timing and slew repair on the routed database) |
 | `make proof-update-hold` | The formal proof that the update operands may be timed over two cycles |
 | `make eco-source` | The late change's sources: the tree copied into `build/eco/source` with the patches under `eco/` applied |
