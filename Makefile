@@ -114,9 +114,10 @@ route-%: grt-%
 	  $(call orfs,$*) do-detail-route
 
 # Timing repair on the extracted routed wires, the changed nets routed again
+repair_scripts = flow/lib/repair_routed.tcl flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl
+
 repair-%: route-%
-	$(call stage,$*,repair) "build/$*/route.stamp $(call settings,$*) flow/lib/repair_routed.tcl \
-	  flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl $(call sdc,$*)" \
+	$(call stage,$*,repair) "build/$*/route.stamp $(call settings,$*) $(repair_scripts) $(call sdc,$*)" \
 	  $(call run_tcl,$*,repair_routed.tcl)
 
 # Extraction, final report and GDS, then the report at each corner
@@ -271,7 +272,7 @@ targets: $(addprefix final-,$(PARTITIONS) $(TOP)) signoff-$(TOP)
 .PHONY: signoff
 signoff: flat-timing targets xcheck xcheck-spoiled proof-update-hold \
   $(addprefix scan-flush-,$(PARTITIONS) $(TOP)) scan-flush-spoiled check-floorplan-spoiled \
-  eco-flat-timing eco-count-spoiled handoff
+  eco-flat-timing eco-count-spoiled handoff-signed
 
 # ECO of the rule-valid mask
 # The source folders are copied into build/eco/source and the patches under
@@ -362,9 +363,8 @@ eco-route-acl_match: eco-place-acl_match
 	  $(call eco_tcl,eco_repair.tcl)
 	$(call stage,acl_match_eco,route) "$(ECO_WORK)/repair.stamp $(call settings,acl_match) flow/lib/eco_route.tcl flow/lib/net_changes.tcl" \
 	  $(call eco_tcl,eco_route.tcl)
-	$(call stage,acl_match_eco,routed_repair) "$(ECO_WORK)/route.stamp $(call settings,acl_match) flow/lib/repair_routed.tcl \
-	  flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl $(call sdc,acl_match)" \
-	  $(call eco_tcl,repair_routed.tcl)
+	$(call stage,acl_match_eco,routed_repair) "$(ECO_WORK)/route.stamp $(call settings,acl_match) $(repair_scripts) \
+	  $(call sdc,acl_match)" $(call eco_tcl,repair_routed.tcl)
 
 # Extraction, final report and GDS of the ECO database, its report at each
 # corner and its instance changes against the frozen database
@@ -394,7 +394,7 @@ eco-abstract-acl_match: eco-final-acl_match
 	  $(call eco_orfs) do-views VIEWS_DIR=$(CURDIR)/$(ECO_WORK)/views
 
 # Sign-off of the ECO partition, whole, with the patched bench
-eco-signoff-acl_match: eco-final-acl_match eco-source
+eco-signoff-acl_match: eco-final-acl_match
 	signoff run signoff/acl_match_eco.toml -j 4 --out build/signoff/acl_match_eco $(SIGNOFF_ARGS)
 
 # Top on the ECO partitions
@@ -437,19 +437,27 @@ HANDOFF ?= build/handoff
 handoff_level = FLOW_HOME=$(FLOW_HOME) scripts/handoff.sh $(1) $(HANDOFF)
 
 .PHONY: handoff handoff-acl_match_eco handoff-$(TOP)_eco
-handoff-%: abstract-% signoff-%
+handoff-%: abstract-%
 	$(call handoff_level,$*)
 
-handoff-$(TOP): final-$(TOP) $(addprefix abstract-,$(PARTITIONS)) signoff-$(TOP)
+handoff-$(TOP): final-$(TOP) $(addprefix abstract-,$(PARTITIONS))
 	$(call handoff_level,$(TOP))
 
-handoff-acl_match_eco: eco-abstract-acl_match eco-signoff-acl_match
+handoff-acl_match_eco: eco-abstract-acl_match
 	$(call handoff_level,acl_match_eco)
 
-handoff-$(TOP)_eco: eco-final-$(TOP) eco-signoff-$(TOP)
+handoff-$(TOP)_eco: eco-final-$(TOP)
 	$(call handoff_level,$(TOP)_eco)
 
 handoff: $(addprefix handoff-,$(PARTITIONS) $(TOP)) handoff-acl_match_eco handoff-$(TOP)_eco
+
+# Write the hand-off views after every sign-off run
+# A sign-off run has no stamp and runs again each time it is named, so the
+# hand-off targets do not name it. Once it has run, the views take its
+# parasitics.
+.PHONY: handoff-signed
+handoff-signed: $(addprefix signoff-,$(PARTITIONS) $(TOP)) eco-signoff-acl_match eco-signoff-$(TOP)
+	$(MAKE) --no-print-directory handoff
 
 # Flat timing of the hierarchy with the four ECO instances
 .PHONY: eco-flat-timing

@@ -21,7 +21,9 @@ signed off): 24 passed; open: routing, drc, lvs, slack, electrical``. Every
 figure matched those that run match-18 recorded, so ``record`` passed: setup
 -5.8 ps at SS (``key_valid`` to ``u_key_gate.u_icg/ENA``, 4 endpoints), hold
 +10.0 ps, 207 router violations, 32 DRC markers, 33 shorts, 22 slew pins and
-0.438% IR drop (typical SRAM view, an estimate).
+0.438% IR drop (typical SRAM view, an estimate). The layout picture drawn
+from this run's final report is pixel for pixel that of run match-18, so
+``runs/acl_match_route.png`` stands for both.
 
 Where the markers stand
 -----------------------

@@ -71,8 +71,7 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.15 M5 0.0 M6 0.15
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Detailed routing
-# The router runs to its own end, and antennas are left to sign-off. Its
-# rounds after round 12 raise the costs that clear the read pin bands. Cut
-# at round 12 it left 466 violations, and routed on from there it went to 62
-# by round 21 (run match-19).
+# The router runs to its own end, and antennas are left to sign-off. Cut
+# at round 12 it left 466 violations, and routed on from there it went to 43
+# by round 23, most of the fall after round 12 (run match-19).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
