@@ -13,10 +13,12 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/acl_match.flow.sdc
 # (cell area over the core less the SRAM footprints).
 export UTILIZATION = 0.52
 # Each channel carries the 512 read-to-write wires of a facing pair past the
-# gap between the pin bands, against about 600 vertical tracks on M3 and M5 at
-# this width, net of the straps. The strip's 11.7 um then hold its logic and
-# the reserve at about the channels' density.
-export CHANNEL_WIDTH = 13.2
+# gap between the pin bands. At 13.2 um the placer put 685 of the inner
+# columns' 2,048 write registers in the strip, across their SRAMs from both
+# pin bands, and global routing kept 615 overflow (run match-19). At 14.7 um,
+# with an 8.7 um strip, it puts 290 there and global routing keeps 115, with
+# the channels placed to 60% and the strip to 47% (run match-20).
+export CHANNEL_WIDTH = 14.7
 # The outline's goal in the limits
 export DIE_AREA_MAX = 32200
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl

@@ -6,7 +6,7 @@
 # encoder and the update engine. The rows of SRAMs stack with no strip
 # between them. The channels have a set width and the strip takes the rest of
 # the free area that the utilization asks for, but never less than its minimum.
-set strip_min 10.0
+set strip_min 7.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

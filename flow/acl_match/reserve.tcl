@@ -46,17 +46,19 @@ foreach inst [$block getInsts] {
 }
 
 # Block the area between them
+# Edges less than half a site apart are taken as one, since a tap cell at the
+# area's edge differs from it by rounding only.
 set reserved 0.0
 set x $left
 foreach cut [lsort -real -unique -index 0 $cuts] {
   lassign $cut cut_left cut_right
-  if { $cut_left > $x } {
+  if { $cut_left > $x + $site_width / 2 } {
     create_blockage -region [list $x $bottom $cut_left $top]
     set reserved [expr { $reserved + ($cut_left - $x) * ($top - $bottom) }]
   }
   set x [expr { max($x, $cut_right) }]
 }
-if { $x < $right } {
+if { $x < $right - $site_width / 2 } {
   create_blockage -region [list $x $bottom $right $top]
   set reserved [expr { $reserved + ($right - $x) * ($top - $bottom) }]
 }
