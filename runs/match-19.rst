@@ -94,6 +94,12 @@ let the router reach those rounds. The trial was still running when this
 record was written, in round 23 at about 10 minutes a round on four threads
 beside two other runs, so whether it ends at zero is not known.
 
+The trial ran on until that session ended. Its log reads 43 violations at
+rounds 24 to 27, 21 at round 28 (the first stubborn tiles round), 20 at
+round 31 and 18 at rounds 32 to 34, and it was stopped in round 35, about
+three and a half hours after it started. Left to itself, the router gets
+close to zero only slowly, and the markers stay at column 2.
+
 What follows
 ------------
 

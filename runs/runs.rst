@@ -508,11 +508,11 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - ``match-19.rst``
    * - match-19 router trial
      - 3b8762a, the route stage's database of match-19 routed on
-     - detailed route, still running when recorded
+     - detailed route, stopped in round 35
      - -
      - -
      - -
      - -
-     - 44 router violations after round 22 (466 at the start)
+     - 18 router violations after rounds 32 to 34 (466 at the start, 44 after round 22)
      - -
      - ``match-19.rst``
