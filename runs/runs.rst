@@ -516,3 +516,23 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 18 router violations after rounds 32 to 34 (466 at the start, 44 after round 22)
      - -
      - ``match-19.rst``
+   * - match-20
+     - 66a06fa, stage by stage in a scratch build folder on match-19's synthesis
+     - final, the post-route repair dropped
+     - -13.0 (repair's extraction, SS)
+     - -24.1
+     - -23.2 at FF (repair's extraction)
+     - 115
+     - 4 router violations after 64 rounds (274 after the dropped repair)
+     - -
+     - ``match-20.rst``
+   * - match-20 trials
+     - 2c0859d with changed settings, on match-19's synthesis: target density 0.85 and 0.92, timing-driven or routability-driven placement off, channels 15.5 um
+     - global route (density 0.85 and 0.92), placement (the two modes), pin placement, failed with PPL-0086 (15.5 um)
+     - -
+     - -
+     - -
+     - 596 (0.85), 783 (0.92)
+     - -
+     - -
+     - ``match-20.rst``

@@ -1,0 +1,124 @@
+match-20: wider channels keep the write registers beside their SRAMs
+=====================================================================
+
+Run match-19 left every router violation, DRC marker and short at the read
+pin bands of column 2. Its placement was read for where each slice's write
+registers stand. The outer columns' registers all stood in their channels,
+but 685 of the 2,048 registers of the inner columns (slices 1, 3, 5 and 7 in
+column 1, 8, 10, 12 and 14 in column 2) stood in the middle strip, behind
+their own SRAM. Each of them takes its read bit from the pin band in the
+channel and returns its write bit to it, so about 1,400 bits crossed the
+two inner columns on M6, the only free horizontal layer over an SRAM, right
+where those columns' own read pins come out. The global route's overflow
+(615) lay in the same places: horizontal at the inner columns' pin edges
+(129 and 149) and vertical in the channels.
+
+.. code-block:: text
+
+   SPILL write regs by region: chW 1697 strip 685 chE 1714                      (match-19, 3_place.odb)
+   SPILL area by region: strip 943.8 chE 1425.1 chW 1422.2
+
+The placer's target density did not explain it. At 0.85 and 0.92 instead of
+0.70, on the same floorplan, 595 and 576 registers stayed in the strip and
+the global route kept 596 and 783 overflow. Nor did the timing-driven or
+routability-driven modes (775 and 661 in the strip with either one off).
+The strip's own logic filled only 35% of it, and the channels were placed
+to 60%, so the strip was the nearest free space for any cell of an inner
+column that the channel's pin bands could not hold.
+
+The fix
+-------
+
+The channels widen from 13.2 to 14.7 um at the same outline, which narrows
+the strip from 11.7 to 8.7 um (``CHANNEL_WIDTH`` and the strip's minimum in
+``outline.tcl``). The strip's mouth then has no 41 free M5 tracks in a row
+between its straps, so the update port's operands take a pin group of their
+own. A trial at 15.5 um channels left a 7.1 um strip whose mouth could not
+hold the operands' 32 pins at all (``PPL-0086``), and it showed that the
+reserve's blockage could be cut at a tap cell lying on its edge, which the
+reserve script now compares with half a site to spare.
+
+The run was made from the commit's own scripts in a scratch build folder,
+stage by stage with the flow's commands, on match-19's synthesis. The
+floorplan written at commit 66a06fa is identical to the run's, and ``.ci/run``
+on a clean clone of 6f5654b, which synthesizes afresh, placed every cell
+exactly where this run did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - match-19 (13.2 um)
+     - match-20 (14.7 um)
+   * - Inner columns' write registers in the strip
+     - 685
+     - 290
+   * - Cell area placed in the strip (um2)
+     - 944
+     - 553
+   * - Global route overflow (M2 to M6)
+     - 615 (8, 134, 71, 184, 218)
+     - 115 (0, 3, 5, 89, 18)
+   * - Global route wirelength (um)
+     - 546,413
+     - 523,969
+   * - Setup and hold after the global route's repair, SS (ps)
+     - -15.2 and -64.4
+     - -21.5 and -23.8
+   * - Router violations after round 6
+     - 1,385
+     - 317
+   * - Router violations after round 12
+     - 466
+     - 94
+
+The overflow maps below are drawn by ``scripts/route_map.py`` from each
+run's congestion report, horizontal on the left and vertical on the right,
+north up, in 2 um bins (``match-19_overflow.png`` at 16 a bin at most,
+``match-20_overflow.png`` at 3).
+
+.. image:: match-19_overflow.png
+
+.. image:: match-20_overflow.png
+
+The router
+----------
+
+The router ran to its own end (64 rounds) on eight threads in 1 hour 20
+minutes and left 4 violations:
+
+.. code-block:: text
+
+   0th 25324, 1st 8392, 3rd 2098, 6th 317, 9th 167, 12th 94, 14th 30, 18th 14, 21st 6, 28th to 60th 4
+   violation type: Metal Spacing
+       srcs: inst:g_slice\[7\].u_ram.u_macro net:g_slice\[7\].u_ram.read_data\[12\]
+       bbox = (47.9390, 146.2500) - (47.9520, 146.2680) on Layer M2
+
+All four are M2 wires of column 1's read nets 13 nm outside that column's
+pin edge (x = 47.952 um), against the SRAM's own shapes, at slices 3, 5 and 7.
+
+The post-route repair
+---------------------
+
+On the extracted wires of the routed database the repair found setup -13.0
+ps at SS (the key clock gate's enable, as in run match-19) and hold -23.2 ps
+at FF, and 15 slew misses against 67 in run match-19. It added 238 buffers,
+most of them hold buffers on scan paths between write registers, and delayed
+the tree leaves of 187 port registers that stood over 30 ps ahead of the mean.
+Its reroute of the 483 changed nets did not converge, and the stage dropped it
+as it is written to:
+
+.. code-block:: text
+
+   Repair: before, slow: setup WNS -13.0 ps TNS -24.1 ps, hold WNS 5.6 ps TNS 0.0 ps
+   Repair: before, fast: setup WNS 78.7 ps TNS 0.0 ps, hold WNS -23.2 ps TNS -56.8 ps
+   Repair: 238 cells added (238 buffers and delay cells), 4 resized, 1 removed
+   Repair: router violations 4 before and 274 after
+   Repair: DROPPED, the repair left 274 router violations, more than the 4 of its input, which goes on unrepaired (5_4_repair_failed.odb kept)
+
+The 274 lie in the write registers' clusters of the west channel (x 30 to 45
+um, y 20 to 40 and 135 to 165 um) and beside column 2's pins, on M2 and M3
+shorts and spacing among read words, the write registers' select lines and
+new hold buffers (``HB4xp67``) on scan inputs. Where the router had room for
+the route stage's wires, it found none for those cells' pins once the
+buffers were dropped in.

@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-9 (a6e3fb4)](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition, built from an empty build folder at commit aee2ecd (run match-18) and again, with every figure the same, at 3b8762a (run match-19), meets hold in both modes and its port-register skew (27.7 ps worst against 40 ps), misses setup by 5.8 ps on 4 endpoints, has 22 pins over the slew limit, and its router leaves 207 violations, 32 DRC markers and 33 shorts at the read pins of column 2 in the east channel. The route stage stopped the router after round 12; routed on from there in a trial, it went from 466 violations to 62 by round 21 (run match-19), so the route stage now lets the router run to its own end, which has not yet been built whole. The top on the partitions of runs match-16 and renc-8 routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end: those at aee2ecd and 3b8762a ran the match partition through its sign-off (runs match-18 and match-19) and were still routing the encoder, whose route takes about four hours, when they were stopped.
+The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition, built from an empty build folder at commit aee2ecd (run match-18) and again, with every figure the same, at 3b8762a (run match-19), meets hold in both modes and its port-register skew (27.7 ps worst against 40 ps), misses setup by 5.8 ps on 4 endpoints, has 22 pins over the slew limit, and its router leaves 207 violations, 32 DRC markers and 33 shorts at the read pins of column 2. Those runs placed a third of the inner columns' write registers in the middle strip, across their own SRAMs from their pins. With channels of 14.7 um instead of 13.2 um at the same outline (commit 66a06fa, run match-20), global routing keeps 115 overflow instead of 615, and the router, now let run to its own end, leaves 4 violations instead of 466. The post-route repair's reroute on that database ended with 274, so the flow dropped it and the routed database went on unrepaired (setup -13.0 ps at SS and hold -23.2 ps at FF on the flow's own extraction). The top on the partitions of runs match-16 and renc-8 routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end: those at aee2ecd and 3b8762a ran the match partition through its sign-off (runs match-18 and match-19) and were still routing the encoder, whose route takes about four hours, when they were stopped.
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change. Since the freeze, only a comment in `rtl/acl_match.sv` has changed, after the review of the new arrangement.
 
@@ -21,7 +21,7 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 | Top outline | 4:3, at most 236,600 um2 | 515.8 x 386.6 um, 199,432 um2 | top-8 (e041d46) |
 | Channels between partitions | at most 12 um | 10.8 um | top-8 (e041d46) |
 | SLVT share | at most 25% of cells | 0.6% (`acl_match`), 1.2% (`acl_renc`), 5.7% (top) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Match routing in M1 to M6 | routes | global route overflow 615, kept; 466 router violations after 13 detailed rounds and 207 after two post-route repair rounds, DRC 32 markers in 6 rules, 33 shorts; routed on in a trial, 62 after round 21 | match-18 (aee2ecd) and match-19 (3b8762a) |
+| Match routing in M1 to M6 | routes | global route overflow 115, kept; 4 router violations after the router's own end (64 rounds), all M2 spacing to an SRAM at column 1's pin edge; the post-route repair's reroute ended with 274 and was dropped | match-20 (66a06fa) |
 | Encoder routing | routes | 0 router violations after 10 detailed rounds, DRC and LVS clean | renc-8 (932250c) |
 | Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,148 (`acl_match`), 4,468 (`acl_renc`), 199,432 (top) um2 | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
 | Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.438% VDD (`acl_match`, 59.0 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-18 (aee2ecd), renc-8 (932250c), top-8 (e041d46) |
