@@ -267,7 +267,7 @@ Utilization means standard-cell area over the core less the macro footprints. Th
 Match partition
 ~~~~~~~~~~~~~~~
 
-The sixteen SRAMs (33.25 by 46.8 um) stand in four columns of four. Columns 0 and 1 face each other across a vertical channel, column 0 mirrored so that its pins are on its right edge, and columns 2 and 3 likewise. A middle strip between columns 1 and 2 holds the last AND level, the match vector, the priority encoder and the update engine, with 357 um2 kept free across the strip just above the middle by a placement blockage for the late change. No SRAM is turned, because their pins are M4 shapes on a 48 nm pitch and need horizontal access. The rows stack with no strip between them. Rows 0 and 2 are flipped (MX, or R180 in the mirrored columns), so that rows 0 and 1 put their read pins, which lie in the lowest 12.3 um of an upright SRAM's edge, side by side at their common edge, and rows 2 and 3 likewise. A flipped SRAM stands 0.024 um off the unflipped ones, which keeps its pins on M4 tracks. Slices 0 to 7 face the west channel and slices 8 to 15 the east one, a facing pair to a row, and the key enters at each channel's mouth on the south edge, so each slice's six address wires run up its own channel only. The hit outputs and the update port leave at the strip's mouth, below the encoder and the update engine, with the clock, reset and scan pins in the middle of the edge.
+The sixteen SRAMs (33.25 by 46.8 um) stand in four columns of four. Columns 0 and 1 face each other across a vertical channel, column 0 mirrored so that its pins are on its right edge, and columns 2 and 3 likewise. A middle strip between columns 1 and 2 holds the last AND level, the match vector, the priority encoder and the update engine, with 355.5 um2 kept free across the strip just above the middle (run match-20) by a placement blockage for the late change. No SRAM is turned, because their pins are M4 shapes on a 48 nm pitch and need horizontal access. The rows stack with no strip between them. Rows 0 and 2 are flipped (MX, or R180 in the mirrored columns), so that rows 0 and 1 put their read pins, which lie in the lowest 12.3 um of an upright SRAM's edge, side by side at their common edge, and rows 2 and 3 likewise. A flipped SRAM stands 0.024 um off the unflipped ones, which keeps its pins on M4 tracks. Slices 0 to 7 face the west channel and slices 8 to 15 the east one, a facing pair to a row, and the key enters at each channel's mouth on the south edge, so each slice's six address wires run up its own channel only. The hit outputs and the update port leave at the strip's mouth, below the encoder and the update engine, with the clock, reset and scan pins in the middle of the edge.
 
 The outline follows from the synthesized cell area at 52% utilization. The height is that of the four rows, and the channels are 14.7 um wide, so the width comes to 171.1 um and the strip to 8.7 um (171.1 by 187.9 um, 32,148 um2). With 13.2 um channels and an 11.7 um strip, whose own logic filled 35% of it, the placer put 685 of the inner columns' 2,048 write registers in the strip, so their read and write words crossed the SRAMs beside it, and global routing kept 615 overflow (run match-19). With 14.7 um channels it puts 290 there, the channels place to 60% and the strip to 47%, and global routing keeps 115 (run match-20). The AND of the sixteen read words is built as a tree along this floorplan: facing pairs and half channels where two rows' read pins meet, so that each half word forms at one of four points, then the channels and the last level in the strip. Each half word crosses the SRAM beside the strip on M6, the only free horizontal layer over an SRAM. Pins are on the south edge, facing the top's channel, with the clock, reset and scan at the strip's mouth.
 

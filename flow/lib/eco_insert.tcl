@@ -90,6 +90,22 @@ proc buffer_loads { buffer } {
   return $reached
 }
 
+# List the scan inputs behind a buffer
+proc scan_loads { buffer } {
+  set loads {}
+  foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [is_scan_input $iterm] } {
+      lappend loads $iterm
+    } elseif { [is_buffer [$iterm getInst]] } {
+      lappend loads {*}[scan_loads [$iterm getInst]]
+    }
+  }
+  return $loads
+}
+
 # Follow a clock net back through clock gates and buffers to its port
 proc clock_port { net } {
   global clock_ports
@@ -432,6 +448,7 @@ puts "ECO: [llength $gates] clock gates buffered with $::env(CLOCK_GROUP_BUFFER)
 # encoder's loads move to it, and the scan path stays on the match register.
 set mask_master [$db findMaster OR2x2_ASAP7_75t_L]
 set moved 0
+set chains_moved 0
 for { set bit 0 } { $bit < 256 } { incr bit } {
   set match_flop [$block findInst [db_name "\\match_q\[$bit\]\$_DFF_P_"]]
   if { $match_flop == "NULL" } {
@@ -454,8 +471,17 @@ for { set bit 0 } { $bit < 256 } { incr bit } {
       if { [dict get $reached logic] == 0 } {
         continue
       }
+      # Move a chain behind a repair buffer back onto the match register
+      # A slew buffer can feed the encoder and, directly or through more
+      # buffers, the next scan input (run match-20). The scan input then takes
+      # the register's own net, so that the chain never passes through the mask.
       if { [dict get $reached scan] > 0 } {
-        utl::error FLW 982 "Buffer [$inst getName] behind match_q\[$bit\] feeds both the encoder and a chain"
+        set chain_loads [scan_loads $inst]
+        foreach load $chain_loads {
+          $load disconnect
+          $load connect $match_net
+          incr chains_moved
+        }
       }
     }
     $iterm disconnect
@@ -466,7 +492,7 @@ for { set bit 0 } { $bit < 256 } { incr bit } {
   [$gate findITerm B] connect [[$valid_flop findITerm QN] getNet]
   [$gate findITerm Y] connect $masked
 }
-puts "ECO: 256 mask gates, $moved encoder inputs moved to the masked bits"
+puts "ECO: 256 mask gates, $moved encoder inputs moved to the masked bits, $chains_moved scan inputs moved back to the match registers"
 global_connect
 
 # Clear the reserve and the filler cells
