@@ -277,3 +277,45 @@ After run match-15 the flow was changed in three places: every clock gate whose 
      - Run match-16: 566 hold misses found at global route and repaired, with the scan inputs among them.
 
 The reading found the constraints written after the repair identical to those before it, the 42 update pins and 10 hit pins placed one track apart at the strip's mouth with no pin under a strap and the hand-placed pins where they were, and the key group now fitting at the west mouth, where run match-15 had warned of 66 places for 90 pins. The moved gates give up setup on their shared enable wire (42 to 66 ps left after the tree), which is margin and not a miss.
+
+Review of the wider channels
+----------------------------
+
+After run match-19 the match partition's channels were widened from 13.2 to 14.7 um at the same outline, which narrows the middle strip from 11.7 to 8.7 um, and the update operands' pins took a group of their own at the strip's mouth (plan, Match partition). One reading that had no part in the change worked it through on the databases and reports of runs match-19 and match-20, with read-only scripts and the floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The key clock gate's enable misses setup by 13.0 ps at SS in the flow's final report of run match-20 and by 8.2 ps in its sign-off (4.9 ps and 5.8 ps in run match-19). The data path is 19 ps shorter, but the gate's clock now passes four tree buffers instead of six and arrives about 60 ps earlier, which no resizing wins back.
+     - medium
+     - Open: the gate's clock pin needs a set delay, as the SRAM clock pins have, or the enable's input budget must be split anew.
+     - ``signoff/pending`` (acl_match:slack).
+   * - W-2
+     - The router's 4 violations hold only while no cell is added. The post-route repair's 238 buffers raised them to 274, 257 of them among the write registers in the channels, so the repair was dropped and hold misses stay at FF.
+     - medium
+     - Open: the channels hold 3,806 write registers at 62% instead of 3,411, and need room kept for the repair's buffers.
+     - Run match-20; ``signoff/pending`` (acl_match:slack, acl_match:routing).
+   * - W-3
+     - Every column's pin shapes now have an M5 track across them, 12 to 14 nm inside. In run match-19 column 2's had none, its tracks falling 4 nm and 8 nm outside the shapes, which likely explains why all of that run's markers were at column 2. Nothing checks this.
+     - medium
+     - Open: the floorplan check should hold an M5 track inside every SRAM pin shape.
+     - None yet.
+   * - W-4
+     - The strip's minimum of 7.0 um allowed a strip narrower than the 7.1 um one whose mouth could not take the 32 operand pins (``PPL-0086``).
+     - low
+     - The minimum is 8.0 um. The outline at 52% still gives 8.7 um.
+     - ``outline.tcl``.
+   * - W-5
+     - The comment in ``pins.tcl`` blamed the straps alone, while the hand-placed clock and scan pins take the middle of the widest gap between them.
+     - low
+     - The comment names both.
+     - ``pins.tcl``.
+
+The reading found the columns on the site grid, every SRAM pin on an M4 track, every strap pair at least 0.82 um from a pin edge, every mouth pin at least 72 nm from a strap, the reserve at 355.5 um2 and empty, and the ECO's 914 new cells placed inside it in a trial on run match-20's database. Global route overflow fell everywhere except at column 3's pin edge (x 137.4 to 139.4 um, y 35 to 53 um), which is now the worst place. The figures in run match-20's record and in the settings' comment agree with the databases. On the unrepaired final database ``upd_wdata[8]`` misses setup by 2.1 ps at SS through two hold buffers, and the key pins 45 to 47 stand 0.37 to 0.47 um from column 1's pin edge with no violation there.

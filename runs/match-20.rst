@@ -122,3 +122,39 @@ shorts and spacing among read words, the write registers' select lines and
 new hold buffers (``HB4xp67``) on scan inputs. Where the router had room for
 the route stage's wires, it found none for those cells' pins once the
 buffers were dropped in.
+
+Sign-off
+--------
+
+The final stage took the unrepaired routed database, and ``signoff run
+signoff/acl_match.toml --record`` ran on it in the same scratch folder:
+
+.. code-block:: text
+
+   SIGNOFF FAIL acl_match (not signed off): 21 passed; failed: drc, lvs, clocks; open: routing, slack, electrical
+   fail pending/*: nothing fails under the pending row acl_match:drc: remove the row
+   fail pending/*: nothing fails under the pending row acl_match:lvs: remove the row
+   fail port_skew/func/SS/clk: 0.06765 ns (at most 0.04), key_q[55]$_DFF_P_/CLK at 0.3368, mean 0.4045; 179 of 323 port registers over
+   fail setup/func/SS: -0.008198 ns (at least 0), key_valid to u_key_gate.u_icg/ENA; 1 of 13993 endpoints miss
+   fail hold/func/FF: -0.023156 ns (at least 0), u_encoder.hit_index[1]$_DFF_P_/QN to g_slice[9].u_write.write_data[255]$_DFF_P_/SI; 10 of 13993 endpoints miss
+   fail slew/func/SS: 15 pins over; worst _35769_/Y 0.3768 ns (at most 0.32)
+   pass drop/VDD 0.52743 % (at most 1), 3.69 mV at clkbuf_2_3_0_clk_regs (47.142, 94.23)
+   pass drop/VSS 0.975 % (at most 1), 6.83 mV at clkbuf_1_1_0_clk_regs (47.142, 93.96)
+
+DRC (in the rules that stock blocks keep) and LVS are clean for the first
+time, so their pending rows go. The port-register skew, the hold misses and
+the slew pins are what the dropped repair would have mended, since it
+delays the leaves of port registers that stand over 30 ps ahead of the mean
+and adds hold buffers. The key registers stand early because their clock
+gate's tree is shallow, the same cause as the gate's own setup miss. The
+VSS drop rose from 0.406% to 0.975% of the 1% limit, at the clock root's
+buffers at column 1's pin edge in the middle of the partition (an estimate,
+on the SRAM's typical view). The lock check was not applicable in the scratch
+folder, which has no locked limits beside it, and ``.ci/run`` compares them.
+
+What follows
+------------
+
+The repair needs room in the channels for its buffers, and the key clock
+gate needs a later clock, for its own setup and for the key registers'
+skew. Neither was tried in this run.

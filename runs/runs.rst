@@ -518,13 +518,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - ``match-19.rst``
    * - match-20
      - 66a06fa, stage by stage in a scratch build folder on match-19's synthesis
-     - final, the post-route repair dropped
-     - -13.0 (repair's extraction, SS)
-     - -24.1
-     - -23.2 at FF (repair's extraction)
+     - sign-off, whole, the post-route repair dropped
+     - -8.2 (sign-off, SS)
+     - -8.2 (sign-off)
+     - -23.2 at FF (sign-off)
      - 115
-     - 4 router violations after 64 rounds (274 after the dropped repair)
-     - -
+     - 4 router violations after 64 rounds (274 after the dropped repair), DRC and LVS clean
+     - 4,051 (sign-off cell area)
      - ``match-20.rst``
    * - match-20 trials
      - 2c0859d with changed settings, on match-19's synthesis: target density 0.85 and 0.92, timing-driven or routability-driven placement off, channels 15.5 um

@@ -3,18 +3,18 @@ acl_match,bench_latency_cycles,11
 acl_match,bench_lookups_per_cycle,1
 acl_match,bench_traffic_end_ns,35435.2
 acl_match,bench_traffic_start_ns,15772
-acl_match,cell_area_um2,4150.93
+acl_match,cell_area_um2,4051.08
 acl_match,core_area_um2,32147.9
 acl_match,die_area_um2,32147.9
 acl_match,excepted_endpoints,16
 acl_match,exceptions,4
-acl_match,hold_slack_ns,0.010006
+acl_match,hold_slack_ns,-0.023156
 acl_match,period_ns,0.8
-acl_match,power_mw,58.9823
-acl_match,setup_slack_ns,-0.005774
+acl_match,power_mw,58.8192
+acl_match,setup_slack_ns,-0.008198
 acl_match,synth_cells,29149
 acl_match,timed_endpoints,28024
-acl_match,wire_length_um,481010
+acl_match,wire_length_um,453299
 acl_renc,bench_latency_cycles,11
 acl_renc,bench_lookups_per_cycle,1
 acl_renc,bench_traffic_end_ns,35435.2

@@ -6,7 +6,9 @@
 # encoder and the update engine. The rows of SRAMs stack with no strip
 # between them. The channels have a set width and the strip takes the rest of
 # the free area that the utilization asks for, but never less than its minimum.
-set strip_min 7.0
+# At 7.1 um the strip's mouth could not hold the update operands' pins beside
+# the clock and scan pins (trial of run match-20).
+set strip_min 8.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]

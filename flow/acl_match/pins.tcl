@@ -73,8 +73,8 @@ set_io_pin_constraint -region $strip_mouth -group -order -pin_names [concat \
 # At the west channel's mouth the operands crossed column 1's SRAM to their
 # registers at the strip's south end, and in run match-15 a hold buffer on
 # that wire left upd_wdata 87.4 ps short of setup at SS.
-# The operands form a group of their own, since the strip's mouth holds no 41
-# free tracks in a row between its straps.
+# The operands form a group of their own, since the clock and scan pins and
+# the straps leave no 41 free tracks in a row at the strip's mouth.
 set_io_pin_constraint -region $strip_mouth -group -order -pin_names [concat \
   upd_wr [bus upd_addr 0 2] [bus upd_op 0 2] upd_start upd_busy]
 set_io_pin_constraint -region $strip_mouth -group -order -pin_names [bus upd_wdata 0 31]
