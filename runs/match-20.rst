@@ -3,7 +3,9 @@ match-20: wider channels keep the write registers beside their SRAMs
 
 Run match-19 left every router violation, DRC marker and short at the read
 pin bands of column 2. Its placement was read for where each slice's write
-registers stand. The outer columns' registers all stood in their channels,
+registers stand, by a short read-only script on the placed database that
+counts the write registers by the column, channel or strip they lie in (not
+kept in the repository). The outer columns' registers all stood in their channels,
 but 685 of the 2,048 registers of the inner columns (slices 1, 3, 5 and 7 in
 column 1, 8, 10, 12 and 14 in column 2) stood in the middle strip, behind
 their own SRAM. Each of them takes its read bit from the pin band in the
@@ -31,9 +33,9 @@ The fix
 
 The channels widen from 13.2 to 14.7 um at the same outline, which narrows
 the strip from 11.7 to 8.7 um (``CHANNEL_WIDTH`` and the strip's minimum in
-``outline.tcl``). The strip's mouth then has no 41 free M5 tracks in a row
-between its straps, so the update port's operands take a pin group of their
-own. A trial at 15.5 um channels left a 7.1 um strip whose mouth could not
+``outline.tcl``, now 8.0 um). The clock and scan pins and the straps then
+leave no 41 free M5 tracks in a row at the strip's mouth, so the update
+port's operands take a pin group of their own. A trial at 15.5 um channels left a 7.1 um strip whose mouth could not
 hold the operands' 32 pins at all (``PPL-0086``), and it showed that the
 reserve's blockage could be cut at a tap cell lying on its edge, which the
 reserve script now compares with half a site to spare.
