@@ -90,6 +90,33 @@ proc buffer_loads { buffer } {
   return $reached
 }
 
+# Remove the buffers that a net no longer needs
+# A buffer whose output net has no load left is removed with that net, and
+# so on up the chain of buffers that fed it.
+proc remove_unloaded_buffers { net } {
+  set removed 0
+  while { $net != "NULL" && [$net getBTermCount] == 0 } {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads > 0 || $driver == "NULL" || ![is_buffer $driver] } {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  return $removed
+}
+
 # List the scan inputs behind a buffer
 proc scan_loads { buffer } {
   set loads {}
@@ -449,6 +476,7 @@ puts "ECO: [llength $gates] clock gates buffered with $::env(CLOCK_GROUP_BUFFER)
 set mask_master [$db findMaster OR2x2_ASAP7_75t_L]
 set moved 0
 set chains_moved 0
+set buffers_removed 0
 for { set bit 0 } { $bit < 256 } { incr bit } {
   set match_flop [$block findInst [db_name "\\match_q\[$bit\]\$_DFF_P_"]]
   if { $match_flop == "NULL" } {
@@ -478,9 +506,11 @@ for { set bit 0 } { $bit < 256 } { incr bit } {
       if { [dict get $reached scan] > 0 } {
         set chain_loads [scan_loads $inst]
         foreach load $chain_loads {
+          set old_net [$load getNet]
           $load disconnect
           $load connect $match_net
           incr chains_moved
+          incr buffers_removed [remove_unloaded_buffers $old_net]
         }
       }
     }
@@ -492,7 +522,7 @@ for { set bit 0 } { $bit < 256 } { incr bit } {
   [$gate findITerm B] connect [[$valid_flop findITerm QN] getNet]
   [$gate findITerm Y] connect $masked
 }
-puts "ECO: 256 mask gates, $moved encoder inputs moved to the masked bits, $chains_moved scan inputs moved back to the match registers"
+puts "ECO: 256 mask gates, $moved encoder inputs moved to the masked bits, $chains_moved scan inputs moved back to the match registers, $buffers_removed buffers left without loads removed"
 global_connect
 
 # Clear the reserve and the filler cells
