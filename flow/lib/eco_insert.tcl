@@ -70,19 +70,19 @@ proc nearest_copy { source } {
   return $best
 }
 
-# Count the scan inputs and logic loads behind a buffer
+# Find the scan inputs and count the logic loads behind a buffer
 proc buffer_loads { buffer } {
-  set reached [dict create scan 0 logic 0]
+  set reached [dict create scan {} logic 0]
   foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
     if { [is_scan_input $iterm] } {
-      dict incr reached scan
+      dict lappend reached scan $iterm
     } elseif { [is_buffer [$iterm getInst]] } {
-      dict for {kind count} [buffer_loads [$iterm getInst]] {
-        dict incr reached $kind $count
-      }
+      set behind [buffer_loads [$iterm getInst]]
+      dict lappend reached scan {*}[dict get $behind scan]
+      dict incr reached logic [dict get $behind logic]
     } else {
       dict incr reached logic
     }
@@ -115,22 +115,6 @@ proc remove_unloaded_buffers { net } {
     set net $input_net
   }
   return $removed
-}
-
-# List the scan inputs behind a buffer
-proc scan_loads { buffer } {
-  set loads {}
-  foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    if { [is_scan_input $iterm] } {
-      lappend loads $iterm
-    } elseif { [is_buffer [$iterm getInst]] } {
-      lappend loads {*}[scan_loads [$iterm getInst]]
-    }
-  }
-  return $loads
 }
 
 # Follow a clock net back through clock gates and buffers to its port
@@ -503,15 +487,12 @@ for { set bit 0 } { $bit < 256 } { incr bit } {
       # A slew buffer can feed the encoder and, directly or through more
       # buffers, the next scan input (run match-20). The scan input then takes
       # the register's own net, so that the chain never passes through the mask.
-      if { [dict get $reached scan] > 0 } {
-        set chain_loads [scan_loads $inst]
-        foreach load $chain_loads {
-          set old_net [$load getNet]
-          $load disconnect
-          $load connect $match_net
-          incr chains_moved
-          incr buffers_removed [remove_unloaded_buffers $old_net]
-        }
+      foreach load [dict get $reached scan] {
+        set old_net [$load getNet]
+        $load disconnect
+        $load connect $match_net
+        incr chains_moved
+        incr buffers_removed [remove_unloaded_buffers $old_net]
       }
     }
     $iterm disconnect
