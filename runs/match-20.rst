@@ -160,3 +160,26 @@ What follows
 The repair needs room in the channels for its buffers, and the key clock
 gate needs a later clock, for its own setup and for the key registers'
 skew. Neither was tried in this run.
+
+The late change on this database
+--------------------------------
+
+The ECO stages ran on this database in the same folder, with the frozen
+stages taken as built (run eco-3). The mask's insertion stopped twice on
+what the frozen repair had built. A slew buffer behind ``match_q[33]`` fed
+both the encoder and, through two more buffers, the next scan input
+(``FLW-0982``), so that scan input now moves back onto the match register's
+own net. That left the two buffers driving nothing, with their old guides,
+and the ECO route stopped on one of them (``DRT-0222``, pin ``wire7877/Y``
+not visited by any guide), so buffers left without loads are now removed.
+At commit 2868416 the insertion placed 914 new cells in the reserve, and on
+the global route after repair setup was met at FF and hold missed by 25.8 ps
+at FF. The ECO route's round 0 left 13,406 violations (12,372 on match-19's
+database), and the run was ended with the session in its first round, so it
+has no routed, signed-off or flat-timing figures.
+
+.. code-block:: text
+
+   ECO: 256 mask gates, 680 encoder inputs moved to the masked bits, 1 scan inputs moved back to the match registers, 2 buffers left without loads removed
+   ECO: 914 new cells placed in the reserve
+   ECO: after hold repair, on the global route, fast: setup WNS 10.7 ps TNS 0.0 ps, hold WNS -25.8 ps TNS -153.0 ps

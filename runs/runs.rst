@@ -536,3 +536,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - -
      - -
      - ``match-20.rst``
+   * - eco-3
+     - 2868416, on the database of run match-20, in its scratch build folder
+     - ECO detailed route, round 0, ended with the session
+     - -
+     - -
+     - -25.8 at FF (global route, after repair)
+     - -
+     - 13,406 router violations after round 0
+     - -
+     - ``match-20.rst``
