@@ -346,6 +346,47 @@ if { $level == "acl_match" } {
     pass "no pin within 0.064 um of an M5 strap"
   }
 
+  # Check an M5 track over every SRAM pin
+  # The pins are M4 stubs 36 nm wide at the SRAM edge, and where the channel
+  # is crowded the router reaches them from M5. With 13.2 um channels no M5
+  # track crossed the pins of column 2 (run match-19).
+  set tracks [lsort -integer -unique [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]]
+  set spans [dict create]
+  set unreached 0
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set span [list [$box xMin] [$box xMax]]
+      if { ![dict exists $spans $span] } {
+        set inside 0
+        foreach x $tracks {
+          if { $x >= [$box xMin] && $x <= [$box xMax] } {
+            set inside 1
+            break
+          }
+        }
+        dict set spans $span $inside
+      }
+      if { ![dict get $spans $span] } {
+        incr unreached
+        if { $unreached <= 3 } {
+          fail [format "no M5 track crosses pin %s/%s at %.3f-%.3f um" [$inst getName] \
+            [[$iterm getMTerm] getName] [microns [$box xMin]] [microns [$box xMax]]]
+        }
+      }
+    }
+  }
+  if { [llength $tracks] == 0 } {
+    fail "no M5 tracks found"
+  } elseif { $unreached == 0 } {
+    pass "an M5 track crosses every SRAM pin"
+  } else {
+    fail "$unreached SRAM pins have no M5 track across them"
+  }
+
   # Check the area kept free for the late change
   set reserved 0.0
   foreach blockage [$block getBlockages] {

@@ -1,8 +1,9 @@
 # Spoiled copy of a placed match partition
 #
 # openroad -exit -no_init scripts/spoil_floorplan.tcl with ODB and OUT set.
-# Turns one mirrored SRAM to R0, moves one key pin to the north edge and cuts
-# one scan chain, so that check_floorplan.tcl must fail on the copy three times.
+# Turns one mirrored SRAM to R0, shifts the M5 tracks off one SRAM's pins,
+# moves one key pin to the north edge and cuts one scan chain, so that
+# check_floorplan.tcl must fail on the copy four times.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -16,6 +17,33 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Shift the M5 tracks off the pins of the first SRAM
+# The pins are 36 nm wide, so an origin 6 nm short of them leaves them
+# between two tracks.
+set m5 [[ord::get_db_tech] findLayer M5]
+set grid [$block findTrackGrid $m5]
+lassign [$grid getGridPatternX 0] origin count step
+set sram ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set sram $inst
+    break
+  }
+}
+set pin_box [[$sram findITerm "rd_out\[0\]"] getBBox]
+set origin [expr { ([$pin_box xMin] - round(0.006 * [$block getDbUnitsPerMicron])) % $step }]
+set patterns_y {}
+for { set index 0 } { $index < [$grid getNumGridPatternsY] } { incr index } {
+  lappend patterns_y [$grid getGridPatternY $index]
+}
+odb::dbTrackGrid_destroy $grid
+set grid [odb::dbTrackGrid_create $block $m5]
+$grid addGridPatternX $origin $count $step
+foreach pattern $patterns_y {
+  $grid addGridPatternY {*}$pattern
+}
+puts "spoil_floorplan: M5 tracks moved off the pins of [$sram getName]"
 
 # Move key_valid to the north edge
 set die [$block getDieArea]
