@@ -41,13 +41,14 @@ floorplan_scripts = flow/lib/scan_replace.tcl flow/$(1)/outline.tcl \
   $(wildcard $(addprefix flow/$(1)/,macros.tcl reserve.tcl fixed_cells.tcl)) flow/$(1)/pdn.tcl
 place_scripts = flow/$(1)/pins.tcl flow/lib/scan_stitch.tcl flow/lib/repair_place.tcl flow/lib/connect_supplies.tcl
 grt_scripts = flow/lib/global_route_layers.tcl $(grt_scripts_$(1))
-grt_scripts_acl_match = flow/lib/global_route_kept.tcl
+grt_scripts_acl_match = flow/lib/global_route_kept.tcl flow/lib/timing_fixes.tcl
 
 # Global route of a level whose router reads overflow over its SRAMs
 grt_command_acl_match = $(call orfs,acl_match) do-tcl TCL_SCRIPT=$(CURDIR)/flow/lib/global_route_kept.tcl TCL_LOG=5_1_grt
 cts_scripts = flow/lib/clock_wire.tcl flow/lib/post_cts.tcl flow/lib/ram_clock_pre.tcl flow/lib/ram_clock_post.tcl \
   flow/lib/clock_groups.tcl \
-  $(wildcard flow/$(1)/clock_pre.tcl flow/$(1)/clock_post.tcl)
+  $(wildcard flow/$(1)/clock_pre.tcl flow/$(1)/clock_post.tcl) $(cts_scripts_$(1))
+cts_scripts_acl_match = flow/lib/timing_fixes.tcl
 results = build/$(1)/results/asap7/$(1)/base
 
 # Partition views for the top
@@ -114,7 +115,7 @@ route-%: grt-%
 	  $(call orfs,$*) do-detail-route
 
 # Timing repair on the extracted routed wires, the changed nets routed again
-repair_scripts = flow/lib/repair_routed.tcl flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl
+repair_scripts = flow/lib/repair_routed.tcl flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl flow/lib/timing_fixes.tcl
 
 repair-%: route-%
 	$(call stage,$*,repair) "build/$*/route.stamp $(call settings,$*) $(repair_scripts) $(call sdc,$*)" \
@@ -173,10 +174,10 @@ check-floorplan-spoiled: place-acl_match
 	LEVEL=acl_match ODB=build/check/spoiled_acl_match.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > build/check/spoiled_acl_match.log 2>&1 || true
 	cat build/check/spoiled_acl_match.log
-	for miss in "FAIL SRAM" "FAIL pin key_valid" "FAIL the chains hold" "acl_match FAILED"; do \
+	for miss in "FAIL SRAM" "SRAM pins have no M5 track" "FAIL pin key_valid" "FAIL the chains hold" "acl_match FAILED"; do \
 	  grep -q "$$miss" build/check/spoiled_acl_match.log || { echo "check_floorplan missed: $$miss"; exit 1; }; \
 	done
-	echo "check_floorplan rejected the spoiled floorplan on all three counts, as it must"
+	echo "check_floorplan rejected the spoiled floorplan on all four counts, as it must"
 
 # Continuous integration: the source checks of every level and the four-state
 # check beside the flow of the match partition through placement, its
@@ -347,7 +348,7 @@ eco-synth-acl_match: eco-source
 
 # Mask cells copied from the new netlist into the frozen database, placed in
 # the reserve and chained, and the wires of the touched nets removed
-eco-place-acl_match: eco-synth-acl_match
+eco-place-acl_match: eco-synth-acl_match final-acl_match
 	$(call stage,acl_match_eco,place) "$(ECO_FROZEN)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v $(call settings,acl_match) \
 	  flow/lib/eco_insert.tcl flow/lib/net_changes.tcl" \
 	  $(call eco_tcl,eco_insert.tcl) ECO_FROZEN_ODB=$(CURDIR)/$(ECO_FROZEN)/6_final.odb \

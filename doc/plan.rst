@@ -122,6 +122,8 @@ In the match partition the tree builder puts the 27 clock gates on one tree and 
 
 The placer puts a slice's write clock gate between its enable in the strip and its registers, and the tree builder then roots the gated tree among the registers, so a gate could stand 41 um from its tree's root across an SRAM, driving that wire itself. In run match-15 this put slice 3's write registers 140 ps after the free-running registers. The flow therefore moves every clock gate whose tree's first buffers lie over 10 um away to stand beside them, so that a tree buffer drives the long wire to the gate instead.
 
+Sign-off holds every register on a port path within 40 ps of the mean clock arrival of all registers, and in the match partition that mean is set by the 4,096 write registers, whose gated trees run through the crowded channels. Once the tree and its repair stand, the flow delays every port register that comes ahead of that mean at all, with a buffer in front of its leaf, or in front of its clock gate where every register behind the gate is on a port path (the key registers, the update operands and the rule index). A gate delayed this way also gives its enable a later clock, which its input budget needs. On the global route the write registers' mean comes about 67 ps later than on the tree's estimate and the port registers' about 20 ps later (run match-21), so the global route stage delays again the port registers more than 10 ps early, and the routed repair those still more than 30 ps early on the extracted wires.
+
 The rails of a channel end at the SRAM edge, a few microns short of the first strap in the channel, and the worst IR drop of run match-12 lay on clock buffers standing there. Every cell that drives a clock net is therefore kept at least 3.5 um from an SRAM's side.
 
 The chain ports of each level are buffered once the tree stands, because the flow buffers its ports before global placement, while those ports are still free.

@@ -95,3 +95,29 @@ estimate_parasitics -placement
 
 # Hang the SRAM clock pins on the tree and repair timing
 source $::env(FLOW_LIB)/ram_clock_post.tcl
+
+# Delay the port registers that come early
+# Sign-off measures the port registers against the mean arrival of every
+# register, which the 4,096 write registers set. On this stage's finished
+# tree in run match-20 that mean was 405.4 ps at SS, while the register
+# groups above had been balanced on a gated mean of 369.6 ps measured before
+# the SRAMs' clocks and the repair, and the key registers and the control
+# groups stood 42 ps and 40 ps ahead of it. On the extracted wires they came
+# 65 ps ahead, about 25 ps more than here against the mean, so every port
+# register that is early at all gets delayed, by up to three buffers.
+source $::env(FLOW_LIB)/timing_fixes.tcl
+foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 0 3] {
+  puts "Clock: $line"
+}
+estimate_parasitics -placement
+
+# Repair the hold misses of the later clock
+# The key registers take their inputs from the ports with no delay outside.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper
+set_dont_use $delay_cells
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+global_connect

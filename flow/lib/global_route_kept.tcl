@@ -5,6 +5,31 @@ erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_LIB)/global_route_layers.tcl
 
+# Keep M2 off the SRAMs' pin edges
+# The last M3 track before column 1's pin edge lies 27 nm from the SRAMs. The
+# router dropped from it to M2 with a via whose M2 pad came within 13 nm of
+# the SRAM's M2 obstruction, on four read nets, and kept them to its end
+# (run match-20). An M2 obstruction 45 nm wide along every pin edge keeps the
+# pads back, and leaves M3 and the M4 pins free.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m2 [[ord::get_db_tech] findLayer M2]
+set strip [expr { round(0.045 * $dbu) }]
+set edges 0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] in {MY R180} } {
+    odb::dbObstruction_create $block $m2 [$box xMax] [$box yMin] [expr { [$box xMax] + $strip }] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m2 [expr { [$box xMin] - $strip }] [$box yMin] [$box xMin] [$box yMax]
+  }
+  incr edges
+}
+puts "Route: M2 kept off $edges SRAM pin edges"
+
 # Route and keep the guides despite overflow
 # The router halves M5 over the SRAMs and reads overflow there that the
 # detailed router, with the whole M5 over them, does not see. The flow's own
@@ -38,6 +63,28 @@ detailed_placement -max_displacement $displacement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Delay the port registers that come early on the global route
+# The write registers' clocks run in the crowded channels, and on the global
+# route their mean came 67 ps later than on the tree's estimate, while the
+# port registers' came 17 to 20 ps later. The control registers then stood
+# 51 ps ahead of the mean, where the tree had them on it, and the update
+# operands' clock gates missed setup at their enables by up to 20 ps. Port
+# registers more than 10 ps early get a buffer, at most three rounds, each
+# round legalized and routed before it is measured again.
+source $::env(FLOW_LIB)/timing_fixes.tcl
+proc route_changes { } {
+  global_route -start_incremental
+  detailed_placement -max_displacement $::displacement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_delay.rpt
+  estimate_parasitics -global_routing
+}
+estimate_parasitics -global_routing
+foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 10 3 route_changes] {
+  puts "Clock: $line"
+}
+route_changes
+
 # Fix setup
 estimate_parasitics -global_routing
 repair_timing_helper -setup
@@ -57,6 +104,12 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -hold
+
+# Delay the hold misses that repair left, one buffer at a time
+# In run match-20 repair gave up (RSZ-0064) on 10 scan inputs of the write
+# registers, up to 23.8 ps short, and the routed repair's buffers for them
+# found no room among the routed write registers' wires.
+puts "Hold: [mend_hold BUFx2_ASAP7_75t_L]"
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement $displacement

@@ -76,6 +76,7 @@ proc report_ends { } {
 }
 
 source $::env(FLOW_LIB)/net_changes.tcl
+source $::env(FLOW_LIB)/timing_fixes.tcl
 
 # Hand a database and the repair's constraints to the final stage
 proc hand_on { odb } {
@@ -138,98 +139,6 @@ proc repair_timing_estimated { args } {
   rename ::design_is_routed {}
   rename ::design_is_routed_saved ::design_is_routed
   return -options $options $message
-}
-
-# Delay the hold misses that repair left, one buffer at a time before the pin
-# repair_timing -hold gives up on an endpoint that it can't bring to the
-# margin without breaking setup (RSZ-0064), such as the top's valid_q[0] and
-# tag registers behind the request ports, where setup at SS and hold at FF
-# leave a narrow window. A buffer before the register's own pin delays that
-# endpoint alone, and buffers go on while setup holds its margin. A plain
-# buffer costs about as much setup as it gains hold, a delay cell up to 1.7
-# times as much.
-proc mend_hold { buffer_cell } {
-  set setup_margin [expr { [env_var_exists_and_non_empty SETUP_SLACK_MARGIN] ? $::env(SETUP_SLACK_MARGIN) : 0 }]
-  set hold_margin [expr { [env_var_exists_and_non_empty HOLD_SLACK_MARGIN] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    lappend ends [get_property $path endpoint]
-  }
-  set mended 0
-  set inserted 0
-  foreach pin $ends {
-    set hold [get_property $pin slack_min]
-    for { set count 0 } { $count < 6 && $hold < $hold_margin } { incr count } {
-      set buffer [insert_buffer -load_pins $pin -buffer_cell $buffer_cell \
-        -buffer_name hold_load -net_name hold_load_net]
-      set new_hold [get_property $pin slack_min]
-      if { [get_property $pin slack_max] < $setup_margin || $new_hold <= $hold } {
-        remove_buffers [get_full_name $buffer]
-        break
-      }
-      set hold $new_hold
-      incr inserted
-    }
-    if { $hold >= 0 } {
-      incr mended
-    }
-  }
-  step "$inserted buffers before [llength $ends] endpoints still missing hold, $mended of them met"
-}
-
-# Delay the clock of the port registers that come early
-# Sign-off holds every register on a port path within 40 ps of its clock's
-# mean arrival at the registers. In run match-16 the extracted tree put 19
-# port registers up to 41.3 ps ahead of the mean at SS, where the tree's
-# estimate had them within 25 ps. The early port registers under one leaf
-# get one buffer in front of their clock pins, which delays them by about
-# 20 ps. Clock gates and partitions are left alone, since their delay would
-# move every register behind them: in run top-9 the encoder's clock pin took
-# one.
-proc delay_early_port_registers { buffer_cell limit } {
-  set ports {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    if { ![regexp {^(clk|pclk|scan_en|scan_in|scan_out)(\[|$)} [get_name $port]] } {
-      lappend ports $port
-    }
-  }
-  set port_registers [dict create]
-  foreach path [find_timing_paths -from $ports -group_path_count 100000] {
-    dict set port_registers [file dirname [get_full_name [get_property $path endpoint]]] 1
-  }
-  foreach path [find_timing_paths -to $ports -group_path_count 100000] {
-    dict set port_registers [file dirname [get_full_name [get_property $path startpoint]]] 1
-  }
-  foreach clock [all_clocks] {
-    set clock_name [get_name $clock]
-    set pins {}
-    set arrivals {}
-    foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if { ![get_property $cell is_memory] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
-        lappend pins $pin
-        lappend arrivals [get_property $pin arrival_max_rise]
-      }
-    }
-    if { [llength $pins] == 0 } {
-      continue
-    }
-    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-    set leaves [dict create]
-    foreach pin $pins arrival $arrivals {
-      if { $arrival < $mean - $limit && [dict exists $port_registers [file dirname [get_full_name $pin]]] } {
-        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-      }
-    }
-    set delayed 0
-    dict for {net loads} $leaves {
-      insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
-        -buffer_name port_clock_delay -net_name port_clock_delay_net
-      incr delayed [llength $loads]
-    }
-    step [format "%s: %d port registers under %d leaves more than %.0f ps ahead of the mean of %.1f ps delayed" \
-      $clock_name $delayed [dict size $leaves] $limit $mean]
-  }
 }
 
 # Sum the negative slack of setup and hold over the corners
@@ -353,7 +262,9 @@ proc repair_routed { } {
   # at first, as on the clock tree, and plain buffers finish where one more
   # delay cell would break setup.
   est::set_parasitics_src placement
-  delay_early_port_registers BUFx4f_ASAP7_75t_L 30
+  foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 30 1] {
+    step $line
+  }
   repair_design_helper
   repair_timing_estimated -setup
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -361,7 +272,7 @@ proc repair_routed { } {
   repair_timing_estimated -hold
   set_dont_use $delay_cells
   repair_timing_estimated -hold
-  mend_hold BUFx2_ASAP7_75t_L
+  step [mend_hold BUFx2_ASAP7_75t_L]
 
   # Count the cells that repair added, resized and removed
   set added 0
