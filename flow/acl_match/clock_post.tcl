@@ -109,6 +109,11 @@ source $::env(FLOW_LIB)/timing_fixes.tcl
 foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 0 3] {
   puts "Clock: $line"
 }
+
+# Read the constraints again
+# The port delays count from the register nearest the mean, which the
+# delays can move.
+read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
 # Repair the hold misses of the later clock

@@ -85,6 +85,17 @@ foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 10 3 route_changes] 
 }
 route_changes
 
+# Read the constraints again
+# The port delays count from the register nearest the mean. The reference
+# that the tree's constraints chose stood 36.5 ps ahead of the mean on this
+# route, so repair saw the port inputs' setup about 38 ps better and their
+# hold about 32 ps worse than sign-off will, and filled them with hold cells
+# (run match-21).
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 # Fix setup
 estimate_parasitics -global_routing
 repair_timing_helper -setup

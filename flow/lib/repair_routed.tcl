@@ -256,15 +256,21 @@ proc repair_routed { } {
   log_cmd global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_start.rpt
 
-  # Repair slew, capacitance, setup and hold
+  # Delay the early port registers
   # The nets that repair changes are estimated from their placement, and the
-  # others keep their extracted parasitics. The delay cells are free for hold
-  # at first, as on the clock tree, and plain buffers finish where one more
-  # delay cell would break setup.
+  # others keep their extracted parasitics. The constraints are read again,
+  # since the delays can move the register that the port delays count from.
   est::set_parasitics_src placement
   foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 30 1] {
     step $line
   }
+  log_cmd read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $results/5_4_repair.sdc
+
+  # Repair slew, capacitance, setup and hold
+  # The delay cells are free for hold at first, as on the clock tree, and
+  # plain buffers finish where one more delay cell would break setup.
   repair_design_helper
   repair_timing_estimated -setup
   set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]

@@ -132,17 +132,19 @@ proc delay_early_port_registers { buffer_cell limit rounds { estimate {estimate_
       set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 
       # Sort the early port registers by leaf and by gate
+      # The leaf is found through the database pin, since the timer's net
+      # names lack the database's escapes.
       set leaves [dict create]
       foreach pin $pins arrival $arrivals {
         if { $arrival < $mean - $limit && [dict exists $port_registers [file dirname [get_full_name $pin]]] } {
-          dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+          dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $pin
         }
       }
       set gates [dict create]
       set leaf_count 0
       set register_count 0
       dict for {net loads} $leaves {
-        set gate [gate_above [$block findNet $net]]
+        set gate [gate_above $net]
         if { $gate != "NULL" } {
           set whole 1
           foreach register [gated_registers $gate] {
