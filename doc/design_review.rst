@@ -295,18 +295,18 @@ After run match-19 the match partition's channels were widened from 13.2 to 14.7
    * - W-1
      - The key clock gate's enable misses setup by 13.0 ps at SS in the flow's final report of run match-20 and by 8.2 ps in its sign-off (4.9 ps and 5.8 ps in run match-19). The data path is 19 ps shorter, but the gate's clock now passes four tree buffers instead of six and arrives about 60 ps earlier, which no resizing wins back.
      - medium
-     - Open: the gate's clock pin needs a set delay, as the SRAM clock pins have, or the enable's input budget must be split anew.
-     - ``signoff/pending`` (acl_match:slack).
+     - The flow delays the clock pin of every gate whose registers all lie on port paths, with the other early port registers, after the tree and again on the global route (plan, Register clock tree). On the global route of run match-22 the key gate's enable meets setup.
+     - Runs match-21 and match-22; ``signoff/pending`` until a routed sign-off.
    * - W-2
      - The router's 4 violations hold only while no cell is added. The post-route repair's 238 buffers raised them to 274, 257 of them among the write registers in the channels, so the repair was dropped and hold misses stay at FF.
      - medium
-     - Open: the channels hold 3,806 write registers at 62% instead of 3,411, and need room kept for the repair's buffers.
-     - Run match-20; ``signoff/pending`` (acl_match:slack, acl_match:routing).
+     - The repair's work moves ahead of detailed routing instead. The port registers' clocks, whose delay made most of match-20's routed repair (187 registers under 18 leaves, then 202 hold buffers), are brought to the mean at the tree and on the global route, and the hold misses that the global route's repair leaves are mended there one buffer at a time.
+     - Runs match-21 and match-22 through global route; the routed repair of match-22 is still to be seen.
    * - W-3
      - Every column's pin shapes now have an M5 track across them, 12 to 14 nm inside. In run match-19 column 2's had none, its tracks falling 4 nm and 8 nm outside the shapes, which likely explains why all of that run's markers were at column 2. Nothing checks this.
      - medium
-     - Open: the floorplan check should hold an M5 track inside every SRAM pin shape.
-     - None yet.
+     - The floorplan check holds an M5 track across every SRAM pin, and its spoiled copy shifts the M5 tracks off one SRAM's pins.
+     - ``check-floorplan-spoiled`` in CI.
    * - W-4
      - The strip's minimum of 7.0 um allowed a strip narrower than the 7.1 um one whose mouth could not take the 32 operand pins (``PPL-0086``).
      - low
@@ -319,3 +319,40 @@ After run match-19 the match partition's channels were widened from 13.2 to 14.7
      - ``pins.tcl``.
 
 The reading found the columns on the site grid, every SRAM pin on an M4 track, every strap pair at least 0.82 um from a pin edge, every mouth pin at least 72 nm from a strap, the reserve at 355.5 um2 and empty, and the ECO's 914 new cells placed inside it in a trial on run match-20's database. Global route overflow fell everywhere except at column 3's pin edge (x 137.4 to 139.4 um, y 35 to 53 um), which is now the worst place. The figures in run match-20's record and in the settings' comment agree with the databases. On the unrepaired final database ``upd_wdata[8]`` misses setup by 2.1 ps at SS through two hold buffers, and the key pins 45 to 47 stand 0.37 to 0.47 um from column 1's pin edge with no violation there.
+
+Review of the port-register clock delays
+----------------------------------------
+
+After run match-20 the flow brings the match partition's port registers to the registers' mean clock before routing, with delay buffers at their leaves or at the clock pin of a gate whose registers all lie on port paths (plan, Register clock tree). One reading that had no part in the change worked it through on the tree and global-route databases of run match-21, with read-only scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - ``upd_wdata[17]`` to ``u_engine.g_operand[5].operand_q[17]`` misses setup by 66.8 ps at SS on the global route of run match-21 with 89.4 ps of hold to spare at FF. Its hold cells add 258.8 ps at SS, where 18.6 ps at FF would do. Of the 57 setup misses from the key and update inputs, 55 meet setup without their hold cells, and the window stays open for any clock position between about -140 and +120 ps of the mean.
+     - high
+     - Follows from P-2.
+     - Run match-22: setup -1.3 ps on 6 write-register endpoints, none on a port input.
+   * - P-2
+     - The port delays count from the register nearest the mean, chosen when the constraints are read at the tree. On the global route that register (``g_slice[11].u_write.rule_q[7]``) stood 36.5 ps ahead of the mean at SS, so repair saw the inputs' setup about 38 ps better and their hold about 32 ps worse than sign-off will.
+     - high
+     - The constraints are read again after the delays at the tree, the global route and the routed repair.
+     - Run match-22: the global route's constraints count from ``g_slice[3].u_write.write_data[96]``.
+   * - P-3
+     - The leaf of an early register was looked up by the timer's net name, which lacks the database's escapes, so the operand gates 1 and 4 were never found and their registers took leaf buffers instead, with no message.
+     - medium
+     - The leaf is found through the register's database pin.
+     - Run match-22: 7 gates delayed on the global route's first round, against 5.
+   * - P-4
+     - The delays are decided on the latest arrival, that of SS. At FF every port register stood 2.6 to 20.5 ps ahead of the mean on the global route, and the extracted wires put the port registers about 25 ps earlier against the mean than the global route in run match-20.
+     - low
+     - Open: measure each corner's mean and delay on the worst offset.
+     - ``signoff`` clocks item at FF.
+
+The reading found the flow's 323 port registers the same as sign-off's, every delayed gate (key, hit, rule and operands 0, 2 and 3) driving port registers alone, the gate search passing correctly through the register groups' and the delay buffers, the port registers within -7.7 to +10.3 ps of the mean at SS, the 16 M2 strips each on its SRAM's pin edge with no cell under them, and every scan input's hold met in mode shift at FF (worst 11.1 ps). Routed and extracted figures, the typical corner and the routed repair were not checked. The M2 strips later proved a fault of their own: the router left via pads within 2 nm of them, 46 nm from the SRAMs, and counted them as shorts (all 10 of run match-21's violations at round 50), so the routed repair removes them first and leaves those markers out of its count.

@@ -546,3 +546,33 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 13,406 router violations after round 0
      - -
      - ``match-20.rst``
+   * - renc-9
+     - 9c94401, main build folder (renc-8's route, repair and views made again by make, the repair finding nothing to repair)
+     - sign-off, whole: SIGNOFF PASS, 28 checks passed
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - -
+     - not recorded separately; ``renc-8.rst`` holds the build
+   * - match-21
+     - 9c94401, main build folder, on match-20's placement
+     - detailed route, stopped in round 51
+     - -66.8 (global route, estimate, 64 endpoints)
+     - -1,570 (global route, estimate)
+     - met at FF (global route, estimate)
+     - 68
+     - 10 router violations from round 27, all against the M2 keep-off obstructions at round 50
+     - -
+     - ``match-21.rst``
+   * - match-22
+     - ca8dcd8 (repair at d0436c9), scratch build folder, tree and global route at four threads, on match-21's placement
+     - detailed route, round 34 (16 violations) at landing
+     - -1.3 (global route, estimate, 6 endpoints)
+     - -3.5 (global route, estimate)
+     - 3 endpoints at FF (``wd_in``, global route, estimate)
+     - -
+     - -
+     - -
+     - ``match-21.rst``

@@ -98,13 +98,12 @@ source $::env(FLOW_LIB)/ram_clock_post.tcl
 
 # Delay the port registers that come early
 # Sign-off measures the port registers against the mean arrival of every
-# register, which the 4,096 write registers set. On this stage's finished
-# tree in run match-20 that mean was 405.4 ps at SS, while the register
-# groups above had been balanced on a gated mean of 369.6 ps measured before
-# the SRAMs' clocks and the repair, and the key registers and the control
-# groups stood 42 ps and 40 ps ahead of it. On the extracted wires they came
-# 65 ps ahead, about 25 ps more than here against the mean, so every port
-# register that is early at all gets delayed, by up to three buffers.
+# register, which the 4,096 write registers set. In run match-20 the key
+# registers and the control groups stood about 65 ps ahead of it at SS on the
+# extracted wires, since the write registers' trees run through the
+# crowded channels and come later on each better estimate. Every port
+# register that is early at all is delayed here, by up to three buffers,
+# and the global route measures again on better wires.
 source $::env(FLOW_LIB)/timing_fixes.tcl
 foreach line [delay_early_port_registers BUFx4f_ASAP7_75t_L 0 3] {
   puts "Clock: $line"
