@@ -10,7 +10,9 @@ source $::env(FLOW_LIB)/global_route_layers.tcl
 # router dropped from it to M2 with a via whose M2 pad came within 13 nm of
 # the SRAM's M2 obstruction, on four read nets, and kept them to its end
 # (run match-20). An M2 obstruction 45 nm wide along every pin edge keeps the
-# pads back, and leaves M3 and the M4 pins free.
+# pads back, and leaves M3 and the M4 pins free. The routed repair removes
+# the obstructions again, because the router counts a pad at their edge as a
+# short, though it stands 46 nm from the SRAM.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set m2 [[ord::get_db_tech] findLayer M2]
@@ -94,7 +96,6 @@ route_changes
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 
 # Fix setup
 estimate_parasitics -global_routing
