@@ -65,7 +65,24 @@ the mean (443.0 ps), and global routing kept 68 overflow (M5 50, M6 10, M4
 missed on 64 endpoints, worst -66.8 ps from ``upd_wdata[17]`` to
 ``u_engine.g_operand[5].operand_q[17]``, through two ``HB4xp67`` hold cells
 from the tree's repair and a ``BUFx2`` from the global route's, where the
-setup repair had left only ``scan_out[1]`` at -9.8 ps. A review of the
+setup repair had left only ``scan_out[1]`` at -9.8 ps. Its worst path on the global route, read after the stage with the flow's
+estimate by a read-only script:
+
+.. code-block:: text
+
+                           480.00  881.80 v input external delay
+      1    4.50   21.03    8.14  889.94 v upd_wdata[17] (in)
+      1    4.46   25.77   34.16  924.10 v hold9193/Y (BUFx2_ASAP7_75t_L)
+      1    4.91   83.38  116.04 1040.14 v hold7929/Y (HB4xp67_ASAP7_75t_L)
+      3    6.05   34.84   54.53 1094.67 v input5030/Y (BUFx2_ASAP7_75t_L)
+      3    3.28   60.79  108.56 1203.24 v hold7930/Y (HB4xp67_ASAP7_75t_L)
+                  60.82    0.71 1203.94 v u_engine.g_operand[5].operand_q[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                         382.74 1182.74   clock network delay (propagated)
+                                 -66.82   slack (VIOLATED)
+
+The global route's overflow map is ``match-21_overflow.png`` (made by
+``scripts/route_map.py`` from the stage's ``congestion.rpt``), and the
+placement, the same as run match-20's, is ``acl_match_place.png``. A review of the
 change (design review, P-1 to P-4) found the cause: the port delays still
 counted from the register that the constraints chose at the tree, which on
 the global route stood 36.5 ps ahead of the mean, so repair saw the inputs'
