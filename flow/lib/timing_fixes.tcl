@@ -141,23 +141,24 @@ proc delay_early_port_registers { buffer_cell limit rounds { estimate {estimate_
         }
       }
       set gates [dict create]
+      set whole [dict create]
       set leaf_count 0
       set register_count 0
       dict for {net loads} $leaves {
         set gate [gate_above $net]
-        if { $gate != "NULL" } {
-          set whole 1
+        if { $gate != "NULL" && ![dict exists $whole $gate] } {
+          dict set whole $gate 1
           foreach register [gated_registers $gate] {
             if { ![dict exists $port_registers $register] } {
-              set whole 0
+              dict set whole $gate 0
               break
             }
           }
-          if { $whole } {
-            dict set gates [$gate getName] 1
-            incr register_count [llength $loads]
-            continue
-          }
+        }
+        if { $gate != "NULL" && [dict get $whole $gate] } {
+          dict set gates [$gate getName] 1
+          incr register_count [llength $loads]
+          continue
         }
         insert_buffer -load_pins $loads -buffer_cell $buffer_cell \
           -buffer_name port_clock_delay -net_name port_clock_delay_net
