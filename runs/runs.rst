@@ -546,6 +546,16 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 13,406 router violations after round 0
      - -
      - ``match-20.rst``
+   * - eco-4
+     - the insertion of the commit that adds this row (mask gates at their match registers), the other ECO scripts at 15522e7, on the database of run match-20, scratch build folder, four threads
+     - ECO detailed route, round 8 (still running)
+     - -144.1 (global route, after repair, estimate)
+     - -14,500 (global route, estimate)
+     - -25.8 at FF (global route, after repair, estimate)
+     - 357 (incremental, after the ECO's repair; 5,079 with the gates in the reserve)
+     - 4,747 router violations after round 0, 1,051 after round 1, 523 after round 8
+     - -
+     - ``eco-4.rst``
    * - renc-9
      - 9c94401, main build folder (renc-8's route, repair and views made again by make, the repair finding nothing to repair)
      - sign-off, whole: SIGNOFF PASS, 28 checks passed

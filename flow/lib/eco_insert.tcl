@@ -514,12 +514,20 @@ set before [llength [$block getInsts]]
 remove_fillers
 puts "ECO: [llength $blockages] blockages and [expr { $before - [llength [$block getInsts]] }] filler cells removed"
 
-# Start each new cell at the mean of its neighbours, inside the reserve
+# Start each new cell at the mean of its neighbours
 # Nets of more than 24 pins (clock, scan enable, reset) pull everything to
-# one place, so they are left out.
+# one place, so they are left out. The mask's flops, decode and clock gates
+# start inside the reserve. Each of the 256 mask gates starts at the mean of
+# its frozen neighbours, the match register and the encoder inputs it
+# drives, on the free sites there: held inside the reserve, whose bottom
+# edge is the side nearest the encoder, all 256 were packed into its lowest
+# 5 um, and the match vector crossed that edge twice, up to the gates and
+# down to the encoder (5,079 global-route overflow on the database of run
+# match-20).
 set places [dict create]
 for { set pass 0 } { $pass < 4 } { incr pass } {
   dict for {name inst} $new_insts {
+    set is_mask_gate [string match mask_* $name]
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -536,7 +544,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
           set box [$neighbour getBBox]
           lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
           lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
-        } elseif { [dict exists $places [$neighbour getName]] } {
+        } elseif { !$is_mask_gate && [dict exists $places [$neighbour getName]] } {
           lassign [dict get $places [$neighbour getName]] x y
           lappend xs $x
           lappend ys $y
@@ -551,8 +559,10 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
       set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
     }
     set master [$inst getMaster]
-    set x [expr { min(max($x, $reserve_left + [$master getWidth]), $reserve_right - [$master getWidth]) }]
-    set y [expr { min(max($y, $reserve_bottom + [$master getHeight]), $reserve_top - [$master getHeight]) }]
+    if { !$is_mask_gate } {
+      set x [expr { min(max($x, $reserve_left + [$master getWidth]), $reserve_right - [$master getWidth]) }]
+      set y [expr { min(max($y, $reserve_bottom + [$master getHeight]), $reserve_top - [$master getHeight]) }]
+    }
     dict set places [$inst getName] [list $x $y]
   }
 }
@@ -562,12 +572,15 @@ dict for {name inst} $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells inside the reserve, with every frozen cell held
+# Legalize the new cells, those of the reserve inside it, with every frozen
+# cell held
 set region [odb::dbRegion_create $block eco_reserve]
 odb::dbBox_create $region {*}$reserve
 set group [odb::dbGroup_create $region eco_reserve]
 dict for {name inst} $new_insts {
-  $group addInst $inst
+  if { ![string match mask_* $name] } {
+    $group addInst $inst
+  }
 }
 set locked {}
 foreach inst [$block getInsts] {
@@ -585,8 +598,18 @@ odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 check_placement -verbose
 set outside 0
+set inside 0
+set farthest 0
 dict for {name inst} $new_insts {
   set box [$inst getBBox]
+  if { [string match mask_* $name] } {
+    # Distance from the mask gate to its match register
+    set match_box [[$block findInst [db_name "\\match_q\[[string range $name 5 end]\]\$_DFF_P_"]] getBBox]
+    set distance [expr { abs([$box xMin] - [$match_box xMin]) + abs([$box yMin] - [$match_box yMin]) }]
+    set farthest [expr { max($farthest, $distance) }]
+    continue
+  }
+  incr inside
   if { [$box xMin] < $reserve_left || [$box xMax] > $reserve_right
        || [$box yMin] < $reserve_bottom || [$box yMax] > $reserve_top } {
     incr outside
@@ -595,7 +618,9 @@ dict for {name inst} $new_insts {
 if { $outside > 0 } {
   utl::error FLW 983 "$outside new cells lie outside the reserve"
 }
-puts "ECO: [dict size $new_insts] new cells placed in the reserve"
+puts "ECO: $inside new cells placed in the reserve"
+puts [format "ECO: 256 mask gates placed on free sites between their match registers and the encoder inputs they drive, at most %.1f um from the register" \
+  [expr { double($farthest) / $dbu }]]
 
 # Stitch the mask flops into the chains that pass nearest the reserve
 # A chain holds at most 700 flops. The new flops go in as segments, one
