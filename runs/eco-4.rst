@@ -77,9 +77,13 @@ scripts as committed, in a scratch build folder at four threads.
      - -25.8 ps
      - -25.8 ps
 
+The router's counts after each round, 0 to 14, were 4,747, 1,051, 831,
+656, 576, 540, 525, 524, 523, 494, 492, 366, 253, 167 and 109; the run was
+then stopped, so it has no routed database.
+
 The run printed its gates' line in an earlier wording; the insertion now
 says "between their match registers and the encoder inputs they drive".
-The route's later rounds are given in ``runs.rst``. Setup at SS stays the
+Setup at SS stays the
 ECO's open item, as in run eco-2, whose worst path ran from ``upd_op[1]``
 to the update engine; this run did not read its worst path. Not run on this
 database: the routed repair, the final stage, sign-off and flat timing.

@@ -548,12 +548,12 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - ``match-20.rst``
    * - eco-4
      - the insertion of the commit that adds this row (mask gates at their match registers), the other ECO scripts at 15522e7, on the database of run match-20, scratch build folder, four threads
-     - ECO detailed route, round 8 (still running)
+     - ECO detailed route, stopped after round 14 to free the cores
      - -144.1 (global route, after repair, estimate)
      - -14,500 (global route, estimate)
      - -25.8 at FF (global route, after repair, estimate)
      - 357 (incremental, after the ECO's repair; 5,079 with the gates in the reserve)
-     - 4,747 router violations after round 0, 1,051 after round 1, 523 after round 8
+     - 4,747 router violations after round 0, 1,051 after round 1, 523 after round 8, 109 after round 14
      - -
      - ``eco-4.rst``
    * - renc-9
