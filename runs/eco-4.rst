@@ -83,7 +83,11 @@ then stopped, so it has no routed database.
 
 The run printed its gates' line in an earlier wording; the insertion now
 says "between their match registers and the encoder inputs they drive".
-Setup at SS stays the
-ECO's open item, as in run eco-2, whose worst path ran from ``upd_op[1]``
-to the update engine; this run did not read its worst path. Not run on this
-database: the routed repair, the final stage, sign-off and flat timing.
+Setup at SS stays the ECO's open item, as in run eco-2, whose worst path
+ran from ``upd_op[1]`` to the update engine. On this run's repaired
+database, timed with wires estimated from placement (coarser than the
+global route's figure above), the worst setup paths at SS ran from
+``scan_in`` ports to write registers (-147.7 ps), from ``key_valid`` to the
+key clock gate (-135.4 ps) and from ``upd_op[1]`` to a mask clock gate
+(-119.9 ps); the first two are frozen paths. Not run on this database: the
+routed repair, the final stage, sign-off and flat timing.
