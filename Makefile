@@ -110,9 +110,18 @@ grt-%: cts-%
 	  $(or $(grt_command_$*),$(call orfs,$*) do-5_1_grt)
 
 # Detailed route and filler cells
+# The match partition's router stops after round 30. Its count stood still
+# from round 28 to its end at round 64 in run match-20 (4 violations), from
+# round 27 to 51 in run match-21 (10) and from round 21 to 53 in run match-23
+# (16), while rounds past 50 took up to 15 minutes each. The note in the
+# partition's settings that the router runs to its own end dates from run
+# match-19, whose count still fell between rounds 12 and 23; the limit is set
+# here so that the partition's earlier stages keep their stamps.
+route_args_acl_match = DETAILED_ROUTE_END_ITERATION=30
+
 route-%: grt-%
 	$(call stage,$*,route) "build/$*/grt.stamp $(call settings,$*) flow/lib/orfs.mk" \
-	  $(call orfs,$*) do-detail-route
+	  $(call orfs,$*) $(route_args_$*) do-detail-route
 
 # Timing repair on the extracted routed wires, the changed nets routed again
 repair_scripts = flow/lib/repair_routed.tcl flow/lib/net_changes.tcl flow/lib/global_route_layers.tcl flow/lib/timing_fixes.tcl

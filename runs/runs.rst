@@ -586,3 +586,13 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - -
      - -
      - ``match-21.rst``
+   * - match-23
+     - 15522e7, ``make -k -j3 signoff`` in the main build folder, from the clock tree on, on match-21's placement
+     - detailed route, stopped in round 53 (16 violations from round 21)
+     - -1.3 (global route, estimate)
+     - -3.5 (global route, estimate)
+     - -8.6 after the last legalization (global route, estimate)
+     - 86
+     - 16 router violations from round 21: 14 against the M2 keep-off obstructions, 2 M4 spacing markers at column 1's pin edge
+     - -
+     - ``match-23.rst``
