@@ -236,7 +236,7 @@ The match partition's SRAMs were rearranged after run match-14: the middle strip
    * - S-6
      - The reserve stands above the middle of the strip, while half of the match vector and of the encoder's cells lie 34 to 90 um below it. The 60 ps setup target holds (392 ps), but the mask's wires add about 256 vertical tracks of the strip's roughly 450.
      - low
-     - Left as it is. The ECO's run shows the cost. The 256 mask gates then stand on free sites between their match registers and the encoder inputs they drive, and only the mask flops' outputs cross the reserve's edge (``flow/lib/eco_insert.tcl``).
+     - Left as it is. The ECO's run shows the cost. Since run eco-4 the 256 mask gates stand on free sites between their match registers and the encoder inputs they drive, and only the mask flops' outputs cross the reserve's edge (``flow/lib/eco_insert.tcl``).
      - Run eco-2: 11,474 router violations, most of them on the mask's nets around the reserve, see ``signoff/pending``. Run eco-4, on match-20's database: incremental global-route overflow 357 instead of 5,079 with the gates in the reserve, and 1,051 router violations after round 1 instead of 6,581.
    * - S-7
      - The outline is 32,147.9 um2, 52 um2 under the 32,200 um2 goal, and the outline script derives the width at every build, so 0.7% more cells would break the goal unseen.

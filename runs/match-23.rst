@@ -22,7 +22,7 @@ Clock tree
    clk   slow   port register farthest from the mean (ps)     +34.3 u_engine.g_operand[1].operand_q[10]$_DFF_P_
    clk   fast   port register farthest from the mean (ps)     +13.5 u_engine.g_operand[1].operand_q[10]$_DFF_P_
 
-The tree's figures are the same as run match-22's at four threads.
+As in run match-22 at four threads, the tree delayed 3 clock gates and then 1.
 
 Global route
 ------------
