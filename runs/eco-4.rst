@@ -77,6 +77,16 @@ scripts as committed, in a scratch build folder at four threads.
      - -25.8 ps
      - -25.8 ps
 
+The overflow maps of the ECO's incremental global route are drawn by
+``scripts/route_map.py`` from each run's ``eco_congestion.rpt``, horizontal
+on the left and vertical on the right, north up, in 2 um bins, each scaled
+to its own peak: with the gates in the reserve (``eco-4_overflow_before.png``,
+171 a bin at most) and beside their registers (``eco-4_overflow.png``, 44).
+
+.. image:: eco-4_overflow_before.png
+
+.. image:: eco-4_overflow.png
+
 The router's counts after each round, 0 to 14, were 4,747, 1,051, 831,
 656, 576, 540, 525, 524, 523, 494, 492, 366, 253, 167 and 109; the run was
 then stopped, so it has no routed database.

@@ -45,6 +45,12 @@ Overflow 86 (68 in match-21, 115 in match-20), setup -1.3 ps at SS with
 the last legalization, which moved cells up to 17 um; the hold repair
 before it had left no miss.
 
+The overflow map below is drawn by ``scripts/route_map.py`` from the global
+route's ``congestion.rpt`` (2 um bins, 2 a bin at most). The flow's log of
+this stage prints no worst path, and none was read for this record.
+
+.. image:: match-23_overflow.png
+
 Detailed route
 --------------
 
