@@ -81,7 +81,7 @@ The overflow maps of the ECO's incremental global route are drawn by
 ``scripts/route_map.py`` from each run's ``eco_congestion.rpt``, horizontal
 on the left and vertical on the right, north up, in 2 um bins, each scaled
 to its own peak: with the gates in the reserve (``eco-4_overflow_before.png``,
-171 a bin at most) and beside their registers (``eco-4_overflow.png``, 44).
+171 a bin at most) and between their registers and loads (``eco-4_overflow.png``, 44).
 
 .. image:: eco-4_overflow_before.png
 
