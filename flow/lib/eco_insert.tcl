@@ -461,6 +461,7 @@ set mask_master [$db findMaster OR2x2_ASAP7_75t_L]
 set moved 0
 set chains_moved 0
 set buffers_removed 0
+set mask_gates [dict create]
 for { set bit 0 } { $bit < 256 } { incr bit } {
   set match_flop [$block findInst [db_name "\\match_q\[$bit\]\$_DFF_P_"]]
   if { $match_flop == "NULL" } {
@@ -473,6 +474,7 @@ for { set bit 0 } { $bit < 256 } { incr bit } {
   set gate [odb::dbInst_create $block $mask_master "u_valid.g_group\\\[$group\\\].mask\\\[$column\\\]"]
   set masked [odb::dbNet_create $block "u_valid.masked_match\\\[$bit\\\]"]
   dict set new_insts mask_$bit $gate
+  dict set mask_gates mask_$bit $match_flop
   foreach iterm [$match_net getITerms] {
     set inst [$iterm getInst]
     if { ![$iterm isInputSignal] || [is_scan_input $iterm] } {
@@ -527,7 +529,7 @@ puts "ECO: [llength $blockages] blockages and [expr { $before - [llength [$block
 set places [dict create]
 for { set pass 0 } { $pass < 4 } { incr pass } {
   dict for {name inst} $new_insts {
-    set is_mask_gate [string match mask_* $name]
+    set is_mask_gate [dict exists $mask_gates $name]
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -578,7 +580,7 @@ set region [odb::dbRegion_create $block eco_reserve]
 odb::dbBox_create $region {*}$reserve
 set group [odb::dbGroup_create $region eco_reserve]
 dict for {name inst} $new_insts {
-  if { ![string match mask_* $name] } {
+  if { ![dict exists $mask_gates $name] } {
     $group addInst $inst
   }
 }
@@ -602,10 +604,11 @@ set inside 0
 set farthest 0
 dict for {name inst} $new_insts {
   set box [$inst getBBox]
-  if { [string match mask_* $name] } {
-    # Distance from the mask gate to its match register
-    set match_box [[$block findInst [db_name "\\match_q\[[string range $name 5 end]\]\$_DFF_P_"]] getBBox]
-    set distance [expr { abs([$box xMin] - [$match_box xMin]) + abs([$box yMin] - [$match_box yMin]) }]
+  if { [dict exists $mask_gates $name] } {
+    # Measure from the mask gate's centre to its match register's
+    set match_box [[dict get $mask_gates $name] getBBox]
+    set distance [expr { abs([$box xMin] + [$box xMax] - [$match_box xMin] - [$match_box xMax]) / 2
+                         + abs([$box yMin] + [$box yMax] - [$match_box yMin] - [$match_box yMax]) / 2 }]
     set farthest [expr { max($farthest, $distance) }]
     continue
   }

@@ -20,14 +20,16 @@ puts "ECO: $unrouted nets to route, every other net keeps its wires"
 # Route the nets without wires, then repair around them
 # On a routed block the router's first rounds route only the nets without
 # wires and keep every other wire fixed. Three rounds left 11,474 violations
-# on the mask's nets (run eco-2), so the router runs to its own end, which
-# may move frozen wires near a violation. The repair stage then times the
-# routed change on extracted wires.
+# on the mask's nets (run eco-2), so the router runs on, and may move frozen
+# wires near a violation. It stops after round 30 as the frozen route does,
+# whose count stood still from round 28, 27 and 21 onward in runs match-20,
+# match-21 and match-23. The repair stage then times the routed change on
+# extracted wires.
 # A pin that the router finds without access stops it (DRT-1231), on nets
 # that the change did not touch. Those nets lose their wires and the route
 # runs again.
 set arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -or_seed $::env(OR_SEED) -verbose 1]
+  -or_seed $::env(OR_SEED) -droute_end_iter 30 -verbose 1]
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { detailed_route {*}$arguments } message]
