@@ -294,6 +294,15 @@ proc repair_routed { } {
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $results/5_4_repair.sdc
 
+  # Repair setup and hold to the constraints alone
+  # The earlier stages' margins cover estimated wires. On the extracted ones
+  # the 10 ps hold margin took 165 hold buffers where the first 11 had met
+  # every hold check, and their reroute left 253 router violations in the
+  # write registers' channels (run match-24). A change that misses on its
+  # routed wires is caught by the second round.
+  set ::env(SETUP_SLACK_MARGIN) 0
+  set ::env(HOLD_SLACK_MARGIN) 0
+
   # Repair slew, capacitance, setup and hold
   # The delay cells are free for hold at first, as on the clock tree, and
   # plain buffers finish where one more delay cell would break setup.
