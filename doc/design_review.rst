@@ -352,7 +352,7 @@ After run match-20 the flow brings the match partition's port registers to the r
    * - P-4
      - The delays are decided on the latest arrival, that of SS. At FF every port register stood 2.6 to 20.5 ps ahead of the mean on the global route, and the extracted wires put the port registers about 25 ps earlier against the mean than the global route in run match-20.
      - low
-     - Open: measure each corner's mean and delay on the worst offset.
-     - ``signoff`` clocks item at FF.
+     - None needed: on the routed database the port registers stand within 12.8 ps of their mean at SS, 12.3 ps at TT and 17.4 ps at FF, against 40 ps.
+     - ``signoff`` clocks item of run match-24 (8be7c48), at SS, TT and FF.
 
 The reading found the flow's 323 port registers the same as sign-off's, every delayed gate (key, hit, rule and operands 0, 2 and 3) driving port registers alone, the gate search passing correctly through the register groups' and the delay buffers, the port registers within -7.7 to +10.3 ps of the mean at SS, the 16 M2 strips each on its SRAM's pin edge with no cell under them, and every scan input's hold met in mode shift at FF (worst 11.1 ps). Routed and extracted figures, the typical corner and the routed repair were not checked. The M2 strips later proved a fault of their own: the router left via pads within 2 nm of them, 46 nm from the SRAMs, and counted them as shorts (all 10 of run match-21's violations at round 50), so the routed repair removes them first and leaves those markers out of its count.

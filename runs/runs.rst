@@ -596,3 +596,23 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 16 router violations from round 21: 14 against the M2 keep-off obstructions, 2 M4 spacing markers at column 1's pin edge
      - -
      - ``match-23.rst``
+   * - match-24
+     - 8be7c48 (5a61e83 up to the route), ``make -k -j3 signoff`` from an empty build folder on a new machine
+     - sign-off, whole: SIGNOFF FAIL, 24 checks passed; routed repair dropped
+     - -58.6 (sign-off, 73 endpoints of slice 5)
+     - -2,939 (sign-off)
+     - -0.55 at FF (sign-off, 2 SRAM address pins)
+     - 86
+     - 2 router markers (M4, column 1's pin edge); DRC and LVS pass
+     - 4,075.1
+     - ``match-24.rst``
+   * - renc-10
+     - 5a61e83, ``make -k -j3 signoff`` from an empty build folder on a new machine, beside match-24
+     - detailed route, round 7 of 10 at landing
+     - +20.4 (global route, estimate)
+     - 0 (global route, estimate)
+     - +6.8 at FF (global route, estimate)
+     - 0
+     - router counts after rounds 0 to 6 as in renc-8: 10,226, 2,439, 2,328, 355, 159, 124, 53
+     - -
+     - not recorded separately; ``renc-8.rst`` holds the build

@@ -8,10 +8,10 @@ acl_match,core_area_um2,32147.9
 acl_match,die_area_um2,32147.9
 acl_match,excepted_endpoints,16
 acl_match,exceptions,4
-acl_match,hold_slack_ns,-0.023156
+acl_match,hold_slack_ns,-0.000551
 acl_match,period_ns,0.8
 acl_match,power_mw,58.8192
-acl_match,setup_slack_ns,-0.008198
+acl_match,setup_slack_ns,-0.058584
 acl_match,synth_cells,29149
 acl_match,timed_endpoints,28024
 acl_match,wire_length_um,453299

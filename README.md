@@ -4,7 +4,9 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-9 (a6e3fb4)](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 27 checks passed (run renc-8, built at commit 932250c and signed off again at 834eaed). The match partition, built from an empty build folder at commit aee2ecd (run match-18) and again, with every figure the same, at 3b8762a (run match-19), meets hold in both modes and its port-register skew (27.7 ps worst against 40 ps), misses setup by 5.8 ps on 4 endpoints, has 22 pins over the slew limit, and its router leaves 207 violations, 32 DRC markers and 33 shorts at the read pins of column 2. Those runs placed a third of the inner columns' write registers in the middle strip, across their own SRAMs from their pins. With channels of 14.7 um instead of 13.2 um at the same outline (commit 66a06fa, run match-20), global routing keeps 115 overflow instead of 615, and the router, now let run to its own end, leaves 4 violations instead of 466. The post-route repair's reroute on that database ended with 274, so the flow dropped it and the routed database went on unrepaired. Its sign-off ends SIGNOFF FAIL with 21 checks passed. DRC and LVS are clean, so their pending rows are removed, and the port-register skew, which had no pending row, fails: the key registers stand up to 68 ps ahead of the port registers' mean. The router leaves 4 violations and setup misses by 8.2 ps at SS on the key clock gate's enable. Hold misses by 23.2 ps at FF on 10 scan inputs and 15 pins exceed the slew limit, which the dropped repair would have mended. That run was made stage by stage with the flow's commands in a scratch build folder; `.ci/run` on a clean clone placed every cell as it did. The top on the partitions of runs match-16 and renc-8 routes clean and passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF, on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). The port-register skew, the key gate's setup and most of the dropped repair's work come from the port registers' clocks, which stand up to 65 ps ahead of the registers' mean once the write registers' trees are routed. The flow now brings those registers to the mean before detailed routing, at the tree and again on the global route, delaying a whole clock gate where every register behind it is on a port path, and reads the constraints again after each delay (commits 9c94401 and ca8dcd8). On match-20's placement the global route then ends with every port register within -8.9 and +13.2 ps of the mean and setup missing by 1.3 ps on 6 write-register endpoints, on the flow's estimate (run match-22, in a scratch build folder). Run match-21 at 9c94401, before the constraints were read again, missed setup by 66.8 ps on the operand inputs at the same point and was stopped in detailed routing, where its 10 remaining violations all lay against the M2 obstructions that now keep via pads off the SRAM pin edges; the routed repair removes those obstructions (d0436c9). Neither run has a routed sign-off yet, so the match partition's figures below are still run match-20's. The encoder's sign-off was repeated at 9c94401 with SIGNOFF PASS, 28 checks passed (run renc-9). At commit 15522e7, `make -k -j3 signoff` rebuilt the match partition from the tree in the main build folder (run match-23): its global route keeps 86 overflow and misses setup by 1.3 ps at SS on the flow's estimate, as in match-22, and its router held 16 violations from round 21, 14 of them against the M2 obstructions that the routed repair removes and 2 M4 spacing markers at column 1's pin edge; the route was stopped in its round 53, so this run has no routed database or sign-off. The match partition's router now stops after round 30, since its count stood still from round 28, 27 and 21 onward in runs match-20, match-21 and match-23, while its late rounds took up to 15 minutes each. The same make repeated the encoder's SIGNOFF PASS, 28 checks passed. `signoff/pending` lists every open item with its figure and cause. A `make signoff` from an empty build folder at one commit has not yet run to its end: those at aee2ecd and 3b8762a ran the match partition through its sign-off (runs match-18 and match-19) and were still routing the encoder, whose route takes about four hours, when they were stopped.
+The design is not signed off. The range encoder is: its sign-off gives SIGNOFF PASS, 28 checks passed (run renc-8, signed off again as run renc-9). The match partition, rebuilt from an empty build folder at commit 8be7c48 (run match-24), gives SIGNOFF FAIL with 24 checks passed. Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top on the partitions of runs match-16 and renc-8 routes clean, passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
+
+A `make signoff` from an empty build folder at one commit has not yet run to its end. The one of run match-24 built and signed off the match partition in about five hours and was still routing the encoder when it was stopped (run renc-10, whose router counts repeat renc-8's round by round, at 22 to 59 minutes a round on six threads).
 
 The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a report, a review finding or a failing test, named in its commit, and CI runs coverage with the bench and mutants on every change. Since the freeze, only a comment in `rtl/acl_match.sv` has changed, after the review of the new arrangement.
 
@@ -12,8 +14,8 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -8.2 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top, on match-16); flat across the levels -102.8 ps (encoder key into the match key register) | match-20 (66a06fa), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
-| Hold at FF | met | sign-off: -23.2 ps (`acl_match`, -12.5 ps at TT, post-route repair dropped), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-20 (66a06fa), renc-8 (932250c), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
+| Core clock | 800 ps at SS, 5% OCV | routed, extracted, sign-off: -58.6 ps (`acl_match`), +5.3 ps (`acl_renc`), -6.5 ps (top, on match-16); flat across the levels -102.8 ps (encoder key into the match key register) | match-24 (8be7c48), renc-8 (932250c, signed off again at 834eaed), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
+| Hold at FF | met | sign-off: -0.55 ps (`acl_match`, 2 SRAM address pins, +2.4 ps at TT), +9.2 ps (`acl_renc`), -8.9 ps (top, -0.9 ps at TT, on the request into the encoder); flat -9.7 ps, met at SS and in mode shift | match-24 (8be7c48), renc-8 (932250c), top-10 (aee2ecd), flat on top-9 (a6e3fb4) |
 | Throughput | 1 lookup a cycle | 1.0 | bench `workload`, sign-off of match-18 (aee2ecd) |
 | Latency | at most 13 cycles | 11 | bench `latency`, sign-off of match-18 (aee2ecd) |
 | Match utilization at first placement | 52% | 53.7% placed | match-15 (403cad1) |
@@ -21,10 +23,10 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 | Top outline | 4:3, at most 236,600 um2 | 515.8 x 386.6 um, 199,432 um2 | top-8 (e041d46) |
 | Channels between partitions | at most 12 um | 10.8 um | top-8 (e041d46) |
 | SLVT share | at most 25% of cells | 0.6% (`acl_match`), 1.2% (`acl_renc`), 5.7% (top) | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Match routing in M1 to M6 | routes | global route overflow 115, kept; 4 router violations after the router's own end (64 rounds), all M2 spacing to an SRAM at column 1's pin edge; DRC and LVS clean in sign-off; the post-route repair's reroute ended with 274 and was dropped | match-20 (66a06fa) |
+| Match routing in M1 to M6 | routes | global route overflow 86, kept; 2 router markers after 30 rounds, M4 spacing and end of line at column 1's SRAM pin edge; DRC and LVS clean in sign-off; the routed repair was dropped | match-24 (8be7c48) |
 | Encoder routing | routes | 0 router violations after 10 detailed rounds, DRC and LVS clean | renc-8 (932250c) |
 | Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,148 (`acl_match`), 4,468 (`acl_renc`), 199,432 (top) um2 | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.527% VDD and 0.975% VSS (`acl_match`, 58.8 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-20 (66a06fa), renc-8 (932250c), top-8 (e041d46) |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off: 0.459% VDD and 0.877% VSS (`acl_match`, 58.8 mW), 0.642% VDD (`acl_renc`, 3.4 mW), 0.92% (top grid, against its 2%); SRAM power from the typical view, so estimates | match-24 (8be7c48), renc-8 (932250c), top-8 (e041d46) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs at 54f27dd |
 | Line and branch coverage | 90% | 100% lines and branches at every level | `make ci` at 6a345f7 |
 
