@@ -11,20 +11,21 @@ stands for 8be7c48. The encoder was built beside it (run renc-10).
 Repeatability
 -------------
 
-Synthesis, placement, the clock tree, the global route and the detailed
-route repeated runs match-21 and match-23 figure for figure: the placement
-summary (53.3% beside the macros, 3,866.0 um2 of cells), the tree's port
-register delays (170, then 96 registers), the global route (overflow 86,
-516,842 um, setup -1.26 ps and TNS -3.51 ps at SS, hold -8.60 ps after
-the last legalization) and the router's count after every one of its 30
-rounds:
+The clock tree, the global route and the detailed route repeated run
+match-23, which was built on match-21's placement, figure for figure: the
+tree's port register delays (170, then 96 registers), the global route
+(overflow 86, 516,842 um, setup -1.26 ps and TNS -3.51 ps at SS, hold
+-8.60 ps after the last legalization) and the router's count after each
+round up to 30:
 
 .. code-block:: text
 
    26991 9279 9047 2974 1559 1199 835 731 656 628 471 368 344 286 167 92
    81 81 37 34 34 16 16 16 16 17 17 16 16 16 16
 
-The route stage stopped after round 30 as set (7,302 s on eight threads).
+The placement (53.3% beside the macros, 3,866.0 um2 of cells) was not
+compared with match-21's, whose record gives no such figures. The route
+stage stopped after round 30 as set (7,302 s on eight threads).
 Its 16 markers are match-23's: 14 against the M2 obstructions that keep
 via pads off the SRAM pin edges, and 2 real ones, M4 spacing and end of
 line at column 1's pin edge (x 47.945 um, ``g_slice[5].u_ram.read_data[177]``).

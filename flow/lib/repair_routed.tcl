@@ -298,8 +298,9 @@ proc repair_routed { } {
   # The earlier stages' margins cover estimated wires. On the extracted ones
   # the 10 ps hold margin took 165 hold buffers where the first 11 had met
   # every hold check, and their reroute left 253 router violations in the
-  # write registers' channels (run match-24). A change that misses on its
-  # routed wires is caught by the second round.
+  # write registers' channels (run match-24). A repair that leaves more
+  # negative slack once routed is dropped below, and one that leaves misses
+  # is followed by a second round.
   set ::env(SETUP_SLACK_MARGIN) 0
   set ::env(HOLD_SLACK_MARGIN) 0
 
