@@ -608,11 +608,21 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - ``match-24.rst``
    * - renc-10
      - 5a61e83, ``make -k -j3 signoff`` from an empty build folder on a new machine, beside match-24
-     - detailed route, round 7 of 10 at landing
+     - detailed route, round 8 of 10 at landing
      - +20.4 (global route, estimate)
      - 0 (global route, estimate)
      - +6.8 at FF (global route, estimate)
      - 0
-     - router counts after rounds 0 to 6 as in renc-8: 10,226, 2,439, 2,328, 355, 159, 124, 53
+     - router counts after rounds 0 to 7 as in renc-8: 10,226, 2,439, 2,328, 355, 159, 124, 53, 26
      - -
      - not recorded separately; ``renc-8.rst`` holds the build
+   * - eco-5
+     - 3959c7a (insertion and route), on match-24's final database, ``make -k -j2 signoff-acl_match eco-signoff-acl_match``
+     - ECO detailed route, round 9 of 30 at landing
+     - -119.4 (global route after hold repair, estimate)
+     - -15,405 (global route, estimate)
+     - -41.6 at SS, -34.1 at FF (global route, estimate)
+     - 224
+     - router 4,729, 1,090, 888, 759, 659, 620, 600, 598, 598 after rounds 0 to 8
+     - -
+     - not recorded separately; 256 mask gates at most 29.0 um from their registers, 658 cells in the reserve
