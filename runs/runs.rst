@@ -608,7 +608,7 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - ``match-24.rst``
    * - renc-10
      - 5a61e83, ``make -k -j3 signoff`` from an empty build folder on a new machine, beside match-24
-     - detailed route, round 8 of 10 at landing
+     - detailed route, round 8 of 10 when recorded, still running
      - +20.4 (global route, estimate)
      - 0 (global route, estimate)
      - +6.8 at FF (global route, estimate)
@@ -618,11 +618,11 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - not recorded separately; ``renc-8.rst`` holds the build
    * - eco-5
      - 3959c7a (insertion and route), on match-24's final database, ``make -k -j2 signoff-acl_match eco-signoff-acl_match``
-     - ECO detailed route, round 9 of 30 at landing
+     - ECO detailed route, round 15 of 30 when recorded, still running
      - -119.4 (global route after hold repair, estimate)
      - -15,405 (global route, estimate)
      - -41.6 at SS, -34.1 at FF (global route, estimate)
      - 224
-     - router 4,729, 1,090, 888, 759, 659, 620, 600, 598, 598 after rounds 0 to 8
+     - router 4,729, 1,090, 888, 759, 659, 620, 600, 598, 598, 590, 491, 335, 254, 127, 123 after rounds 0 to 14
      - -
      - not recorded separately; 256 mask gates at most 29.0 um from their registers, 658 cells in the reserve

@@ -34,7 +34,7 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1); it has not been run to its end on a later database. Its route now lets the router run to its own end, and the frozen flow's repair on extracted wires follows it (`flow/lib/repair_routed.tcl`); on the database of run match-19 its first three rounds went from 12,372 to 5,039 violations before the run was stopped, so there are no figures from it yet. On the database of run match-20 it placed its 914 new cells in the reserve and its route's first round left 13,406 violations before the session ended (run eco-3, 2868416). Those violations lay at the reserve's bottom edge, where all 256 mask gates had been packed, since each gate's neighbours, its match register and the encoder inputs it drives, lie below the reserve. The mask gates now stand on free sites between their match registers and the encoder inputs they drive, and the flops, decode and clock gates stay in the reserve: on the same database the incremental global route after the ECO's repair then kept 357 overflow instead of 5,079, and the route's first two rounds left 4,747 and 1,051 violations instead of 13,406 and 6,581, and 109 after round 14, when it was stopped (run eco-4, the insertion of b0b1a60 on run match-20's database in a scratch build folder; setup at SS on that global route is still -144.1 ps). On the database of run match-24 the same insertion placed every mask gate within 29.0 um of its register, the incremental global route kept 224 overflow with setup at -119.4 ps at SS, and the route stood at 598 violations after round 8 when it was stopped (run eco-5, 3959c7a). The ECO partition is now signed off whole with its patched bench (`make eco-signoff-acl_match`, into `build/signoff/acl_match_eco`). The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`) and is not signed off: on the database of run match-15 it added 1,020 cells and moved or removed 0.03% of the frozen ones, kept outline and pins, and left 11,474 router violations, -154.4 ps of setup and -98.4 ps of hold, most of the hold being the frozen database's own (run eco-2, 403cad1); it has not been run to its end on a later database. Its route now lets the router run to its own end, and the frozen flow's repair on extracted wires follows it (`flow/lib/repair_routed.tcl`); on the database of run match-19 its first three rounds went from 12,372 to 5,039 violations before the run was stopped, so there are no figures from it yet. On the database of run match-20 it placed its 914 new cells in the reserve and its route's first round left 13,406 violations before the session ended (run eco-3, 2868416). Those violations lay at the reserve's bottom edge, where all 256 mask gates had been packed, since each gate's neighbours, its match register and the encoder inputs it drives, lie below the reserve. The mask gates now stand on free sites between their match registers and the encoder inputs they drive, and the flops, decode and clock gates stay in the reserve: on the same database the incremental global route after the ECO's repair then kept 357 overflow instead of 5,079, and the route's first two rounds left 4,747 and 1,051 violations instead of 13,406 and 6,581, and 109 after round 14, when it was stopped (run eco-4, the insertion of b0b1a60 on run match-20's database in a scratch build folder; setup at SS on that global route is still -144.1 ps). On the database of run match-24 the same insertion placed every mask gate within 29.0 um of its register, the incremental global route kept 224 overflow with setup at -119.4 ps at SS, and the route's count fell from 4,729 after round 0 to 123 after round 14, where this record was written, with the run still going (run eco-5, 3959c7a). The ECO partition is now signed off whole with its patched bench (`make eco-signoff-acl_match`, into `build/signoff/acl_match_eco`). The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`), and `make handoff` writes the hand-off views of every level and variant.
 
 ## Size and outlines
 
