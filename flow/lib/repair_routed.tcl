@@ -295,12 +295,9 @@ proc repair_routed { } {
   write_sdc -no_timestamp $results/5_4_repair.sdc
 
   # Repair setup and hold to the constraints alone
-  # The earlier stages' margins cover estimated wires. On the extracted ones
-  # the 10 ps hold margin took 165 hold buffers where the first 11 had met
-  # every hold check, and their reroute left 253 router violations in the
-  # write registers' channels (run match-24). A repair that leaves more
-  # negative slack once routed is dropped below, and one that leaves misses
-  # is followed by a second round.
+  # With the 10 ps hold margin, 165 hold buffers went in where the first 11
+  # had met every hold check, and their reroute left 253 router violations
+  # in the write registers' channels (run match-24).
   set ::env(SETUP_SLACK_MARGIN) 0
   set ::env(HOLD_SLACK_MARGIN) 0
 
