@@ -1,6 +1,5 @@
-diff -ruN a/tb/acl_match_busy_tb.sv b/tb/acl_match_busy_tb.sv
---- a/tb/acl_match_busy_tb.sv	2026-12-21 17:35:26.775231134 +0000
-+++ b/tb/acl_match_busy_tb.sv	2026-12-21 17:35:26.777083531 +0000
+--- a/tb/acl_match_busy_tb.sv	2026-12-24 09:25:17.446547436 +0000
++++ b/tb/acl_match_busy_tb.sv	2026-12-24 09:25:18.198320706 +0000
 @@ -8,6 +8,7 @@
    localparam logic [2:0] INSERT = 3'd1;
    localparam logic [2:0] DELETE = 3'd2;
@@ -31,9 +30,8 @@ diff -ruN a/tb/acl_match_busy_tb.sv b/tb/acl_match_busy_tb.sv
      load_operands(second_key, '1, SECOND_RULE);
      start(INSERT);
      check_busy_rises("INSERT of the second rule");
-diff -ruN a/tb/acl_match_valid_tb.sv b/tb/acl_match_valid_tb.sv
 --- a/tb/acl_match_valid_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acl_match_valid_tb.sv	2026-12-21 17:35:26.783380368 +0000
++++ b/tb/acl_match_valid_tb.sv	2026-12-24 09:25:18.221973717 +0000
 @@ -0,0 +1,489 @@
 +// Match partition rule-valid mask testbench
 +module acl_match_valid_tb;
@@ -524,10 +522,9 @@ diff -ruN a/tb/acl_match_valid_tb.sv b/tb/acl_match_valid_tb.sv
 +  end
 +
 +endmodule
-diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
---- a/tb/bosna_acl_tb.sv	2026-12-21 17:35:26.765563067 +0000
-+++ b/tb/bosna_acl_tb.sv	2026-12-21 17:35:26.768285473 +0000
-@@ -23,6 +23,7 @@
+--- a/tb/bosna_acl_tb.sv	2026-12-24 09:25:17.446649227 +0000
++++ b/tb/bosna_acl_tb.sv	2026-12-24 09:25:18.250881373 +0000
+@@ -24,6 +24,7 @@
    localparam logic [3:0] TRAFFIC_STOP = 4'h9;
    localparam logic [3:0] CORE_RESET = 4'hA;
    localparam logic [3:0] APB_RESET = 4'hB;
@@ -535,7 +532,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
    localparam logic [3:0] SEGMENT_END = 4'hE;
    localparam logic [3:0] FILE_END = 4'hF;
    localparam logic [3:0] UNLOADED = 4'hD;
-@@ -30,7 +31,9 @@
+@@ -31,7 +32,9 @@
    // Lookup record kinds
    localparam logic [3:0] LOOKUP = 4'h0;
    localparam logic [3:0] IDLE = 4'h1;
@@ -545,7 +542,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
    localparam logic [15:0] STATUS = 16'h0830;
    localparam logic [15:0] NO_SEGMENT = 16'hFFFF;
  
-@@ -90,7 +93,7 @@
+@@ -102,7 +105,7 @@
    real   clk_period = 0.8;
    real   pclk_period = 10.0;
    real   pclk_phase = 1.37;
@@ -554,7 +551,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
  
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -146,8 +149,28 @@
+@@ -158,8 +161,28 @@
    int           segment_start [SEGMENTS];
    int           segment_count = 0;
  
@@ -583,7 +580,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
      int    index;
      for (index = 0; index < SCRIPT_DEPTH; index++) begin
        script[index] = {UNLOADED, 52'd0};
-@@ -155,9 +178,10 @@
+@@ -167,9 +190,10 @@
      for (index = 0; index < LOOKUP_DEPTH; index++) begin
        lookups[index] = {UNLOADED, 192'd0};
      end
@@ -596,7 +593,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
      $readmemh(path, lookups);
  
      // Index the lookup segments and check that both files ended
-@@ -188,7 +212,8 @@
+@@ -200,7 +224,8 @@
        $display("BENCH FAIL: script for test %s is missing or unreadable", test_name);
        $fatal(1, "bench stopped");
      end
@@ -606,7 +603,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
    endtask
  
    // Core reset history
-@@ -214,6 +239,7 @@
+@@ -239,6 +264,7 @@
    // Lookup traffic and scoreboard state
    typedef struct packed {
      logic        valid;
@@ -614,7 +611,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
      logic [63:0] sample_edge;
      logic [15:0] tag;
      logic [87:0] expected;
-@@ -257,6 +283,83 @@
+@@ -282,6 +308,83 @@
      end
    end
  
@@ -698,7 +695,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
    function automatic logic result_matches(input logic [42:0] expected, input logic unknown_action);
      if (res_hit != expected[42] || res_rule != expected[41:32]) begin
        return 1'b0;
-@@ -303,6 +406,16 @@
+@@ -328,6 +431,16 @@
          results_checked++;
          if (res_tag != slot.tag) begin
            fail($sformatf("result tag %04h, expected %04h", res_tag, slot.tag));
@@ -715,7 +712,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
          end else if (!result_matches(slot.expected[85:43], slot.expected[86]) &&
                       result_matches(slot.expected[42:0], slot.expected[87])) begin
            alternatives_seen++;
-@@ -352,6 +465,7 @@
+@@ -377,6 +490,7 @@
      end
  
      slots[sample_edge[3:0]].valid = 1'b0;
@@ -723,7 +720,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
      slots[sample_edge[3:0]].sample_edge = sample_edge;
      if (!traffic_on) begin
        req_valid = 1'b0;
-@@ -361,7 +475,7 @@
+@@ -386,7 +500,7 @@
      record = lookups[traffic_pointer];
      traffic_pointer++;
      req_tuple = record[191:88];
@@ -732,7 +729,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
        if (traffic_measure && measure_first < 0) begin
          measure_first = sample_edge;
        end
-@@ -373,6 +487,7 @@
+@@ -398,6 +512,7 @@
        traffic_end = $realtime;
        issue_edge[next_tag] = sample_edge;
        slots[sample_edge[3:0]].valid = 1'b1;
@@ -740,7 +737,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
        slots[sample_edge[3:0]].tag = next_tag;
        slots[sample_edge[3:0]].expected = record[87:0];
        next_tag++;
-@@ -393,6 +508,7 @@
+@@ -418,6 +533,7 @@
  
    task automatic start_traffic(input logic [31:0] data);
      if (!traffic_on) begin
@@ -748,7 +745,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
        traffic_segment = int'(data[15:0]);
        traffic_pointer = segment_start[data[15:0]];
        traffic_loop = data[16];
-@@ -446,6 +562,10 @@
+@@ -483,6 +599,10 @@
        if (pready) begin
          read_data = prdata;
          error = pslverr;
@@ -759,7 +756,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
          @(negedge pclk);
          psel = 1'b0;
          penable = 1'b0;
-@@ -510,6 +630,7 @@
+@@ -566,6 +686,7 @@
    // Core and APB resets
    task automatic pulse_core_reset(input int cycles, input logic [15:0] segment);
      longint assert_edge;
@@ -767,7 +764,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
      @(negedge clk);
      rst_n = 1'b0;
      assert_edge = cycle + 1;
-@@ -621,6 +742,13 @@
+@@ -891,6 +1012,13 @@
            pulse_apb_reset(int'(record[31:0]), record[47:32]);
            async_done = 1'b1;
          end
@@ -781,7 +778,7 @@ diff -ruN a/tb/bosna_acl_tb.sv b/tb/bosna_acl_tb.sv
          SEGMENT_END: begin
            $display("Step %0d done at cycle %0d: %0d transfers, %0d lookups, %0d errors", segment, cycle,
                     transfers, lookups_issued, errors);
-@@ -663,10 +791,14 @@
+@@ -933,10 +1061,14 @@
  
      run_script();
      stop_traffic();

@@ -6,6 +6,7 @@ module bosna_acl_tb;
   localparam int LOOKUP_DEPTH = 32768;
   localparam int SEGMENTS = 64;
   localparam int RESETS = 16;
+  localparam int PROBES = 1024;
   localparam int APB_WAIT_LIMIT = 4000;
   localparam int POLL_LIMIT = 400;
   localparam int ERROR_PRINT_LIMIT = 20;
@@ -33,6 +34,17 @@ module bosna_acl_tb;
 
   localparam logic [15:0] STATUS = 16'h0830;
   localparam logic [15:0] NO_SEGMENT = 16'hFFFF;
+
+  // Script record flags, in the nibble above the kind
+  // A timed CORE_RESET takes the next record as its access. Its data holds
+  // the cycles from its start to the first assertion [7:0], the first reset
+  // [15:8] (0 for a lone reset), the cycles between the two [23:16] and the
+  // second reset [31:24]. Its address holds the signed offset in pclk cycles
+  // from the last release to the access phase [15:8], and the traffic
+  // segment after each release [7:0], 0xFF for none.
+  localparam int TIMED = 48;
+  localparam int EITHER = 49;
+  localparam int READ_BACK = 50;
 
   // Ports
   logic         clk = 1'b0;
@@ -192,15 +204,28 @@ module bosna_acl_tb;
   endtask
 
   // Core reset history
+  // Keep the latest RESETS, each entered at its assertion so that a long
+  // reset already covers the lookups that it drops before it ends.
+  localparam longint OPEN = 64'h0FFF_FFFF_FFFF_FFFF;
   longint reset_assert_edge [RESETS];
   longint reset_release_edge [RESETS];
   int     reset_count = 0;
+
+  function automatic void open_reset(input longint assert_edge);
+    reset_assert_edge[reset_count % RESETS] = assert_edge;
+    reset_release_edge[reset_count % RESETS] = OPEN;
+    reset_count++;
+  endfunction
+
+  function automatic void close_reset(input longint release_edge);
+    reset_release_edge[(reset_count - 1) % RESETS] = release_edge;
+  endfunction
 
   // Classify a lookup by the edge it was sampled at: 0 delivered, 1 may be lost, 2 lost
   // The core enters reset at the first or second edge after the pin falls, so
   // the lookup whose result register is written at that edge may go either way.
   function automatic int reset_class(input longint sample_edge);
-    for (int index = 0; index < reset_count; index++) begin
+    for (int index = 0; index < reset_count && index < RESETS; index++) begin
       if (sample_edge == reset_assert_edge[index] - 9) begin
         return 1;
       end
@@ -420,6 +445,17 @@ module bosna_acl_tb;
   // APB master
   logic apb_abort = 1'b0;
   longint transfers = 0;
+  realtime access_time = 0.0;
+  logic last_error = 1'b0;
+
+  // Last timed write, which a READ_BACK record checks
+  logic        timed_either = 1'b0;
+  logic        timed_refused = 1'b0;
+  logic [31:0] timed_data = '0;
+  logic        timed_running = 1'b0;
+  string       timed_context = "";
+  int          carried_after_error = 0;
+  int          carried_without_error = 0;
 
   task automatic apb_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output logic aborted);
@@ -435,6 +471,7 @@ module bosna_acl_tb;
     pwdata = write ? data : 32'h0;
     @(negedge pclk);
     penable = 1'b1;
+    access_time = $realtime;
     waits = 0;
     forever begin
       // Sample just ahead of the rising edge that completes the transfer
@@ -465,26 +502,45 @@ module bosna_acl_tb;
     logic [3:0]  kind;
     logic [15:0] address;
     logic [31:0] data;
+    logic [31:0] expected;
     logic [31:0] read_data;
     logic        error;
     logic        aborted;
     int          polls;
+    string       note;
     kind = record[55:52];
     address = record[47:32];
     data = record[31:0];
+    note = (timed_running || record[READ_BACK]) ? timed_context : "";
     case (kind)
       WRITE, WRITE_ERROR: begin
         apb_transfer(1'b1, address, data, read_data, error, aborted);
-        if (!aborted && error != (kind == WRITE_ERROR)) begin
-          fail($sformatf("write %04h = %08h: pslverr %0b, expected %0b", address, data, error, kind == WRITE_ERROR));
+        last_error = error;
+        if (!aborted && !record[EITHER] && error != (kind == WRITE_ERROR)) begin
+          fail($sformatf("write %04h = %08h: pslverr %0b, expected %0b%s", address, data, error,
+                         kind == WRITE_ERROR, note));
         end
       end
       READ, READ_ERROR: begin
         apb_transfer(1'b0, address, 32'h0, read_data, error, aborted);
+        last_error = error;
+
+        // Expect the last timed write's data if it may and did take effect
+        expected = data;
+        if (record[READ_BACK] && timed_either && !timed_refused) begin
+          expected = timed_data;
+        end
         if (!aborted && error != (kind == READ_ERROR)) begin
-          fail($sformatf("read %04h: pslverr %0b, expected %0b", address, error, kind == READ_ERROR));
-        end else if (!aborted && read_data != data) begin
-          fail($sformatf("read %04h = %08h, expected %08h", address, read_data, data));
+          fail($sformatf("read %04h: pslverr %0b, expected %0b%s", address, error, kind == READ_ERROR, note));
+        end else if (!aborted && read_data != expected) begin
+          fail($sformatf("read %04h = %08h, expected %08h%s", address, read_data, expected, note));
+          if (record[READ_BACK] && read_data == timed_data) begin
+            if (timed_refused) begin
+              carried_after_error++;
+            end else begin
+              carried_without_error++;
+            end
+          end
         end
       end
       POLL: begin
@@ -513,19 +569,228 @@ module bosna_acl_tb;
     @(negedge clk);
     rst_n = 1'b0;
     assert_edge = cycle + 1;
+    open_reset(assert_edge);
     repeat (cycles) @(negedge clk);
     if (segment != NO_SEGMENT) begin
       reset_switch_segment = int'(segment);
       reset_switch_edge = cycle + 3;
     end
-    if (reset_count < RESETS) begin
-      reset_assert_edge[reset_count] = assert_edge;
-      reset_release_edge[reset_count] = cycle + 1;
-      reset_count++;
-    end
+    close_reset(cycle + 1);
     rst_n = 1'b1;
     $display("Core reset at cycle %0d for %0d cycles", assert_edge, cycles);
   endtask
+
+  // Hold rst_n low from this falling clk edge, silently
+  task automatic hold_core_reset(input int cycles, input logic [15:0] segment, output realtime release_time);
+    rst_n = 1'b0;
+    open_reset(cycle + 1);
+    repeat (cycles) @(negedge clk);
+    if (segment != NO_SEGMENT) begin
+      reset_switch_segment = int'(segment);
+      reset_switch_edge = cycle + 3;
+    end
+    close_reset(cycle + 1);
+    release_time = $realtime;
+    rst_n = 1'b1;
+  endtask
+
+  // Timed core resets
+  int      timed_count = 0;
+  int      after_writes = 0;
+  int      after_refused = 0;
+  int      during_writes = 0;
+  int      during_refused = 0;
+  int      second_refusals = 0;
+  int      probe_count = 0;
+  int      probe_cycles [PROBES];
+  real     probe_offset [PROBES];
+  logic    probe_refused [PROBES];
+
+  function automatic real distance(input realtime first, input realtime second);
+    return first > second ? first - second : second - first;
+  endfunction
+
+  // Latest refusal after a lone reset of the given length, or -1 with none seen
+  function automatic real last_lone_refusal(input int cycles, output logic probed);
+    real latest;
+    latest = -1.0;
+    probed = 1'b0;
+    for (int index = 0; index < probe_count; index++) begin
+      if (probe_cycles[index] == cycles) begin
+        probed = 1'b1;
+        if (probe_refused[index] && probe_offset[index] > latest) begin
+          latest = probe_offset[index];
+        end
+      end
+    end
+    return latest;
+  endfunction
+
+  // Run one or two core resets and one access timed against the last release
+  // The access phase starts at the first falling pclk edge at or after the
+  // offset, so its setup phase may begin before or during the resets.
+  task automatic timed_core_resets(input logic [55:0] record, input logic [55:0] access);
+    int          lead;
+    int          first;
+    int          gap;
+    int          second;
+    int          offset;
+    int          edges;
+    logic [15:0] segment;
+    logic        probed;
+    realtime     fall;
+    realtime     start;
+    realtime     first_release;
+    realtime     second_release;
+    realtime     due;
+    realtime     first_actual;
+    realtime     second_actual;
+    real         after_first;
+    real         after_second;
+    lead = int'(record[7:0]);
+    first = int'(record[15:8]);
+    gap = int'(record[23:16]);
+    second = int'(record[31:24]);
+    offset = int'($signed(record[47:40]));
+    segment = record[39:32] == 8'hFF ? NO_SEGMENT : {8'h00, record[39:32]};
+
+    // Start at the first falling clk edge after a falling pclk edge
+    @(negedge pclk);
+    fall = $realtime;
+    @(negedge clk);
+    start = $realtime;
+
+    // Plan the releases and the falling pclk edge that starts the access phase
+    first_release = start + real'(lead + first) * clk_period;
+    second_release = start + real'(lead + (first > 0 ? first + gap : 0) + second) * clk_period;
+    edges = int'($ceil((second_release + real'(offset) * pclk_period - fall) / pclk_period));
+    due = fall + real'(edges) * pclk_period;
+    if (edges < 2) begin
+      $display("BENCH FAIL: timed access at offset %0d pclk would need its setup phase before the record starts",
+               offset);
+      $fatal(1, "bench stopped");
+    end
+    after_first = (due - first_release) / pclk_period;
+    after_second = (due - second_release) / pclk_period;
+    if (first > 0) begin
+      timed_context = {$sformatf(" (access phase at %0.1f ns, %0.2f pclk after the release of a %0d-cycle reset",
+                                 due, after_second, second),
+                       $sformatf(" that began %0.2f pclk after the release of a %0d-cycle reset)",
+                                 real'(gap) * clk_period / pclk_period, first)};
+    end else begin
+      timed_context = $sformatf(" (access phase at %0.1f ns, %0.2f pclk after the release of a lone %0d-cycle reset)",
+                                due, after_second, second);
+    end
+
+    // Run the resets and the access together
+    timed_running = 1'b1;
+    fork
+      begin
+        repeat (lead) @(negedge clk);
+        if (first > 0) begin
+          hold_core_reset(first, segment, first_actual);
+          repeat (gap) @(negedge clk);
+        end
+        hold_core_reset(second, segment, second_actual);
+      end
+      begin
+        repeat (edges - 2) @(negedge pclk);
+        apb_record(access);
+      end
+    join
+    timed_running = 1'b0;
+    if (distance(access_time, due) > 0.01 || distance(second_actual, second_release) > 0.01) begin
+      $display("BENCH FAIL: timed core reset ran off its plan: access at %0.3f ns for %0.3f, release at %0.3f ns for %0.3f",
+               access_time, due, second_actual, second_release);
+      $fatal(1, "bench stopped");
+    end
+    timed_count++;
+    timed_either = access[EITHER];
+    timed_refused = last_error;
+    timed_data = access[31:0];
+
+    // Sort the outcome
+    if (first == 0) begin
+      if (probe_count < PROBES) begin
+        probe_cycles[probe_count] = second;
+        probe_offset[probe_count] = after_second;
+        probe_refused[probe_count] = last_error;
+        probe_count++;
+      end
+    end else begin
+      if (after_second >= 0.0) begin
+        after_writes++;
+        after_refused += int'(last_error);
+      end else begin
+        during_writes++;
+        during_refused += int'(last_error);
+      end
+      if (last_error && after_first > last_lone_refusal(first, probed) && probed) begin
+        second_refusals++;
+      end
+    end
+  endtask
+
+  // Report the timed resets
+  function automatic void report_timed();
+    int   lengths [int];
+    int   writes;
+    real  lowest;
+    real  highest;
+    real  last_refused;
+    real  first_accepted;
+    real  resumed;
+    for (int index = 0; index < probe_count; index++) begin
+      lengths[probe_cycles[index]] = 1;
+    end
+    foreach (lengths[cycles]) begin
+      writes = 0;
+      lowest = 1.0e9;
+      highest = -1.0e9;
+      last_refused = -1.0;
+      first_accepted = 1.0e9;
+      for (int index = 0; index < probe_count; index++) begin
+        if (probe_cycles[index] == cycles) begin
+          writes++;
+          lowest = probe_offset[index] < lowest ? probe_offset[index] : lowest;
+          highest = probe_offset[index] > highest ? probe_offset[index] : highest;
+          if (probe_refused[index]) begin
+            last_refused = probe_offset[index] > last_refused ? probe_offset[index] : last_refused;
+          end else begin
+            first_accepted = probe_offset[index] < first_accepted ? probe_offset[index] : first_accepted;
+          end
+        end
+      end
+
+      // Find the first acceptance above the last refusal
+      resumed = 1.0e9;
+      for (int index = 0; index < probe_count; index++) begin
+        if (probe_cycles[index] == cycles && !probe_refused[index] && probe_offset[index] > last_refused &&
+            probe_offset[index] < resumed) begin
+          resumed = probe_offset[index];
+        end
+      end
+      if (first_accepted > 1.0e8) begin
+        $display("Core reset window after a lone %0d-cycle reset: no write accepted in %0d from %0.2f to %0.2f pclk after the release",
+                 cycles, writes, lowest, highest);
+      end else begin
+        $display("Core reset window after a lone %0d-cycle reset: accepted again from %0.2f to %0.2f pclk after the release, last refused at %0.2f",
+                 cycles, first_accepted, resumed, last_refused);
+        $display("Core reset window after a lone %0d-cycle reset: %0d writes from %0.2f to %0.2f pclk in steps of %0.2f pclk",
+                 cycles, writes, lowest, highest, clk_period / pclk_period);
+      end
+    end
+    if (after_writes + during_writes > 0) begin
+      $display("Close core resets: %0d writes after the second release, %0d refused; %0d during the second reset, %0d refused",
+               after_writes, after_refused, during_writes, during_refused);
+      $display("Close core resets: %0d refusals later after the first release than any after a lone reset",
+               second_refusals);
+      if (second_refusals == 0) begin
+        fail("no refusal that only the second of two close core resets explains");
+      end
+    end
+    $display("Timed writes carried out: %0d after pslverr, %0d without it", carried_after_error, carried_without_error);
+  endfunction
 
   longint apb_reset_assert = -100;
   longint apb_reset_release = -100;
@@ -615,7 +880,12 @@ module bosna_acl_tb;
           stop_traffic();
         end
         CORE_RESET: begin
-          pulse_core_reset(int'(record[31:0]), record[47:32]);
+          if (record[TIMED]) begin
+            timed_core_resets(record, script[pointer]);
+            pointer++;
+          end else begin
+            pulse_core_reset(int'(record[31:0]), record[47:32]);
+          end
         end
         APB_RESET: begin
           pulse_apb_reset(int'(record[31:0]), record[47:32]);
@@ -681,6 +951,9 @@ module bosna_acl_tb;
     if (latency_max > 0) begin
       $display("Latency %0d to %0d cycles", latency_min, latency_max);
       $display("FIGURE latency_cycles %0d", latency_max);
+    end
+    if (timed_count > 0) begin
+      report_timed();
     end
     if (errors == 0) begin
       $display("BENCH PASS");
