@@ -1,5 +1,5 @@
---- a/tb/acl_match_busy_tb.sv	2026-12-24 09:25:17.446547436 +0000
-+++ b/tb/acl_match_busy_tb.sv	2026-12-24 09:25:18.198320706 +0000
+--- a/tb/acl_match_busy_tb.sv	2026-12-24 11:12:19.919475207 +0000
++++ b/tb/acl_match_busy_tb.sv	2026-12-24 11:12:20.294814305 +0000
 @@ -8,6 +8,7 @@
    localparam logic [2:0] INSERT = 3'd1;
    localparam logic [2:0] DELETE = 3'd2;
@@ -31,7 +31,7 @@
      start(INSERT);
      check_busy_rises("INSERT of the second rule");
 --- a/tb/acl_match_valid_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/acl_match_valid_tb.sv	2026-12-24 09:25:18.221973717 +0000
++++ b/tb/acl_match_valid_tb.sv	2026-12-24 11:12:20.306262384 +0000
 @@ -0,0 +1,489 @@
 +// Match partition rule-valid mask testbench
 +module acl_match_valid_tb;
@@ -522,8 +522,8 @@
 +  end
 +
 +endmodule
---- a/tb/bosna_acl_tb.sv	2026-12-24 09:25:17.446649227 +0000
-+++ b/tb/bosna_acl_tb.sv	2026-12-24 09:25:18.250881373 +0000
+--- a/tb/bosna_acl_tb.sv	2026-12-24 11:12:19.919702018 +0000
++++ b/tb/bosna_acl_tb.sv	2026-12-24 11:12:20.322814304 +0000
 @@ -24,6 +24,7 @@
    localparam logic [3:0] TRAFFIC_STOP = 4'h9;
    localparam logic [3:0] CORE_RESET = 4'hA;
@@ -542,7 +542,7 @@
    localparam logic [15:0] STATUS = 16'h0830;
    localparam logic [15:0] NO_SEGMENT = 16'hFFFF;
  
-@@ -102,7 +105,7 @@
+@@ -107,7 +110,7 @@
    real   clk_period = 0.8;
    real   pclk_period = 10.0;
    real   pclk_phase = 1.37;
@@ -551,7 +551,7 @@
  
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -158,8 +161,28 @@
+@@ -163,8 +166,28 @@
    int           segment_start [SEGMENTS];
    int           segment_count = 0;
  
@@ -580,7 +580,7 @@
      int    index;
      for (index = 0; index < SCRIPT_DEPTH; index++) begin
        script[index] = {UNLOADED, 52'd0};
-@@ -167,9 +190,10 @@
+@@ -172,9 +195,10 @@
      for (index = 0; index < LOOKUP_DEPTH; index++) begin
        lookups[index] = {UNLOADED, 192'd0};
      end
@@ -593,7 +593,7 @@
      $readmemh(path, lookups);
  
      // Index the lookup segments and check that both files ended
-@@ -200,7 +224,8 @@
+@@ -205,7 +229,8 @@
        $display("BENCH FAIL: script for test %s is missing or unreadable", test_name);
        $fatal(1, "bench stopped");
      end
@@ -603,7 +603,7 @@
    endtask
  
    // Core reset history
-@@ -239,6 +264,7 @@
+@@ -244,6 +269,7 @@
    // Lookup traffic and scoreboard state
    typedef struct packed {
      logic        valid;
@@ -611,7 +611,7 @@
      logic [63:0] sample_edge;
      logic [15:0] tag;
      logic [87:0] expected;
-@@ -282,6 +308,83 @@
+@@ -287,6 +313,83 @@
      end
    end
  
@@ -695,7 +695,7 @@
    function automatic logic result_matches(input logic [42:0] expected, input logic unknown_action);
      if (res_hit != expected[42] || res_rule != expected[41:32]) begin
        return 1'b0;
-@@ -328,6 +431,16 @@
+@@ -333,6 +436,16 @@
          results_checked++;
          if (res_tag != slot.tag) begin
            fail($sformatf("result tag %04h, expected %04h", res_tag, slot.tag));
@@ -712,7 +712,7 @@
          end else if (!result_matches(slot.expected[85:43], slot.expected[86]) &&
                       result_matches(slot.expected[42:0], slot.expected[87])) begin
            alternatives_seen++;
-@@ -377,6 +490,7 @@
+@@ -382,6 +495,7 @@
      end
  
      slots[sample_edge[3:0]].valid = 1'b0;
@@ -720,7 +720,7 @@
      slots[sample_edge[3:0]].sample_edge = sample_edge;
      if (!traffic_on) begin
        req_valid = 1'b0;
-@@ -386,7 +500,7 @@
+@@ -391,7 +505,7 @@
      record = lookups[traffic_pointer];
      traffic_pointer++;
      req_tuple = record[191:88];
@@ -729,7 +729,7 @@
        if (traffic_measure && measure_first < 0) begin
          measure_first = sample_edge;
        end
-@@ -398,6 +512,7 @@
+@@ -403,6 +517,7 @@
        traffic_end = $realtime;
        issue_edge[next_tag] = sample_edge;
        slots[sample_edge[3:0]].valid = 1'b1;
@@ -737,7 +737,7 @@
        slots[sample_edge[3:0]].tag = next_tag;
        slots[sample_edge[3:0]].expected = record[87:0];
        next_tag++;
-@@ -418,6 +533,7 @@
+@@ -423,6 +538,7 @@
  
    task automatic start_traffic(input logic [31:0] data);
      if (!traffic_on) begin
@@ -745,7 +745,7 @@
        traffic_segment = int'(data[15:0]);
        traffic_pointer = segment_start[data[15:0]];
        traffic_loop = data[16];
-@@ -483,6 +599,10 @@
+@@ -488,6 +604,10 @@
        if (pready) begin
          read_data = prdata;
          error = pslverr;
@@ -756,7 +756,7 @@
          @(negedge pclk);
          psel = 1'b0;
          penable = 1'b0;
-@@ -566,6 +686,7 @@
+@@ -571,6 +691,7 @@
    // Core and APB resets
    task automatic pulse_core_reset(input int cycles, input logic [15:0] segment);
      longint assert_edge;
@@ -764,8 +764,8 @@
      @(negedge clk);
      rst_n = 1'b0;
      assert_edge = cycle + 1;
-@@ -891,6 +1012,13 @@
-           pulse_apb_reset(int'(record[31:0]), record[47:32]);
+@@ -999,6 +1120,13 @@
+           end
            async_done = 1'b1;
          end
 +        MASK_STEP: begin
@@ -778,7 +778,7 @@
          SEGMENT_END: begin
            $display("Step %0d done at cycle %0d: %0d transfers, %0d lookups, %0d errors", segment, cycle,
                     transfers, lookups_issued, errors);
-@@ -933,10 +1061,14 @@
+@@ -1041,10 +1169,14 @@
  
      run_script();
      stop_traffic();

@@ -42,6 +42,11 @@ module bosna_acl_tb;
   // second reset [31:24]. Its address holds the signed offset in pclk cycles
   // from the last release to the access phase [15:8], and the traffic
   // segment after each release [7:0], 0xFF for none.
+  // A timed APB_RESET also takes the next record as its access. Its data
+  // holds a pair of core resets as above, and its address holds the pclk
+  // cycles of the APB reset [15:12], the pclk cycles from its start to the
+  // assertion of presetn [11:8] and the pclk cycles from the release of
+  // presetn to the access's setup phase [7:0].
   localparam int TIMED = 48;
   localparam int EITHER = 49;
   localparam int READ_BACK = 50;
@@ -789,14 +794,13 @@ module bosna_acl_tb;
         fail("no refusal that only the second of two close core resets explains");
       end
     end
-    $display("Timed writes carried out: %0d after pslverr, %0d without it", carried_after_error, carried_without_error);
   endfunction
 
   longint apb_reset_assert = -100;
   longint apb_reset_release = -100;
 
-  task automatic pulse_apb_reset(input int cycles, input logic [15:0] segment);
-    @(negedge pclk);
+  // Hold presetn low from this falling pclk edge, silently
+  task automatic hold_apb_reset(input int cycles);
     presetn = 1'b0;
     apb_abort = 1'b1;
     psel = 1'b0;
@@ -806,11 +810,110 @@ module bosna_acl_tb;
     apb_reset_release = pcycle + 1;
     presetn = 1'b1;
     apb_abort = 1'b0;
+  endtask
+
+  task automatic pulse_apb_reset(input int cycles, input logic [15:0] segment);
+    @(negedge pclk);
+    hold_apb_reset(cycles);
     if (segment != NO_SEGMENT) begin
       traffic_segment = int'(segment);
       traffic_pointer = segment_start[segment];
     end
     $display("APB reset at pclk cycle %0d for %0d cycles", apb_reset_assert, cycles);
+  endtask
+
+  // Timed APB resets
+  int apb_timed_count = 0;
+  int apb_timed_refused = 0;
+
+  // Run two core resets, an APB reset and one access together
+  // The access phase starts at a set falling pclk edge after the release of
+  // presetn, whatever the core resets, so its setup phase never falls in the
+  // APB reset.
+  task automatic timed_apb_reset(input logic [55:0] record, input logic [55:0] access);
+    int      lead;
+    int      first;
+    int      gap;
+    int      second;
+    int      apb_cycles;
+    int      apb_lead;
+    int      setup;
+    realtime fall;
+    realtime start;
+    realtime first_release;
+    realtime second_start;
+    realtime second_release;
+    realtime apb_fall;
+    realtime due;
+    realtime first_actual;
+    realtime second_actual;
+    lead = int'(record[7:0]);
+    first = int'(record[15:8]);
+    gap = int'(record[23:16]);
+    second = int'(record[31:24]);
+    apb_cycles = int'(record[47:44]);
+    apb_lead = int'(record[43:40]);
+    setup = int'(record[39:32]);
+    if (first == 0 || gap == 0 || second == 0 || apb_cycles == 0 || apb_lead == 0 || setup == 0) begin
+      $display("BENCH FAIL: timed APB reset record %014h has a zero count", record);
+      $fatal(1, "bench stopped");
+    end
+    if (traffic_on) begin
+      $display("BENCH FAIL: timed APB reset with lookup traffic running");
+      $fatal(1, "bench stopped");
+    end
+
+    // Start at the first falling clk edge after a falling pclk edge
+    @(negedge pclk);
+    fall = $realtime;
+    @(negedge clk);
+    start = $realtime;
+
+    // Plan the resets and the falling pclk edge that starts the access phase
+    first_release = start + real'(lead + first) * clk_period;
+    second_start = first_release + real'(gap) * clk_period;
+    second_release = second_start + real'(second) * clk_period;
+    apb_fall = fall + real'(apb_lead) * pclk_period;
+    due = apb_fall + real'(apb_cycles + setup + 1) * pclk_period;
+    if (second_start > due) begin
+      $display("BENCH FAIL: timed access at %0.1f ns would begin before the second core reset at %0.1f ns",
+               due, second_start);
+      $fatal(1, "bench stopped");
+    end
+    timed_context = {$sformatf(" (access phase at %0.1f ns, %0.2f pclk after the release of a %0d-cycle core reset",
+                               due, (due - second_release) / pclk_period, second),
+                     $sformatf(" that began %0d clk cycles after the release of a %0d-cycle core reset,", gap, first),
+                     $sformatf(" %0.2f pclk after presetn fell for %0d cycles)", (first_release - apb_fall) / pclk_period,
+                               apb_cycles)};
+
+    // Run the resets and the access together
+    timed_running = 1'b1;
+    fork
+      begin
+        repeat (lead) @(negedge clk);
+        hold_core_reset(first, NO_SEGMENT, first_actual);
+        repeat (gap) @(negedge clk);
+        hold_core_reset(second, NO_SEGMENT, second_actual);
+      end
+      begin
+        repeat (apb_lead) @(negedge pclk);
+        hold_apb_reset(apb_cycles);
+        repeat (setup - 1) @(negedge pclk);
+        apb_record(access);
+      end
+    join
+    timed_running = 1'b0;
+    if (distance(access_time, due) > 0.01 || distance(first_actual, first_release) > 0.01 ||
+        distance(second_actual, second_release) > 0.01) begin
+      $display("BENCH FAIL: timed APB reset ran off its plan: access at %0.3f ns for %0.3f, releases at %0.3f and %0.3f ns for %0.3f and %0.3f",
+               access_time, due, first_actual, second_actual, first_release, second_release);
+      $fatal(1, "bench stopped");
+    end
+    apb_timed_count++;
+    apb_timed_refused += int'(last_error);
+    timed_either = access[EITHER];
+    timed_refused = last_error;
+    timed_data = access[31:0];
   endtask
 
   // Hold pready and pslverr low while the APB side is in reset
@@ -888,7 +991,12 @@ module bosna_acl_tb;
           end
         end
         APB_RESET: begin
-          pulse_apb_reset(int'(record[31:0]), record[47:32]);
+          if (record[TIMED]) begin
+            timed_apb_reset(record, script[pointer]);
+            pointer++;
+          end else begin
+            pulse_apb_reset(int'(record[31:0]), record[47:32]);
+          end
           async_done = 1'b1;
         end
         SEGMENT_END: begin
@@ -954,6 +1062,12 @@ module bosna_acl_tb;
     end
     if (timed_count > 0) begin
       report_timed();
+    end
+    if (apb_timed_count > 0) begin
+      $display("Core resets around APB resets: %0d writes, %0d refused", apb_timed_count, apb_timed_refused);
+    end
+    if (timed_count > 0 || apb_timed_count > 0) begin
+      $display("Timed writes carried out: %0d after pslverr, %0d without it", carried_after_error, carried_without_error);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -850,6 +850,9 @@ def build_apb_reset():
     final = sc.segment(traffic_tuples(rng, rules, ports, 300), [sc.model])
     sc.traffic(final, loop=False)
     sc.traffic_stop()
+    sc.end_script_segment()
+
+    build_apb_core_resets(sc)
     sc.save()
 
 
@@ -923,6 +926,45 @@ def build_close_resets(sc, rules, ports):
     sc.traffic_stop()
     sc.end_script_segment()
     sc.random = shared
+
+
+# Timed APB resets
+PAIR_LEAD = 4
+PAIR_APB_LEAD = 5
+PAIR_FIRST = range(85, 91)
+PAIR_GAPS = range(8, 29)
+
+
+def timed_apb_reset(sc, address, data, first, gap, second=2, apb_cycles=2, setup=2):
+    """A core reset pair around a timed APB reset, one write after the APB reset, then a read back.
+
+    The bench starts PAIR_LEAD clk cycles before the first core reset, at the
+    first falling clk edge after a falling pclk edge, pulls presetn low
+    PAIR_APB_LEAD pclk cycles after that falling pclk edge, and begins the
+    write's setup phase setup pclk cycles after the release of presetn. The
+    write must be refused. The read back begins its access phase at least
+    eight pclk cycles after the second release, when every window is over.
+    """
+    sc.record(APB_RESET | TIMED, (apb_cycles << 12) | (PAIR_APB_LEAD << 8) | setup,
+              PAIR_LEAD | (first << 8) | (gap << 16) | (second << 24))
+    sc.record(WRITE_ERROR, address, data)
+    sc.record(WAIT_PCLK, 0, 5)
+    sc.model.core_reset()
+    sc.record(READ | READ_BACK, address, sc.model.read(address))
+    sc.transfer_count += 2
+
+
+def build_apb_core_resets(sc):
+    # Release a core reset as the APB side enters reset
+    # The first release moves a clk cycle at a time across the rising pclk
+    # edge 2.5 cycles after the fall of presetn, the first at which the APB
+    # side takes its reset state, and a two-cycle reset starts 6 to 22 ns
+    # after it. The write's access phase begins one pclk cycle after the first
+    # one that the APB side takes.
+    for first in PAIR_FIRST:
+        for gap in PAIR_GAPS:
+            timed_apb_reset(sc, DEFAULT_ACTION, CLOSE_DEFAULT, first, gap)
+        sc.end_script_segment()
 
 
 def build_range_edges():
