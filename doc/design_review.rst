@@ -81,7 +81,7 @@ Second review
    * - R2-1
      - A two-cycle core reset falls between two ``pclk`` edges. The APB side never sees it, the core waits for a low request line, and the APB side waits for an acknowledge, so an action write that was waiting hangs the bus.
      - high
-     - The core side holds a flag whose reset value is 1 until the APB side has acknowledged it across the crossing. While the APB side sees it, every transfer ends with ``pslverr``.
+     - The core side raises a flag at every core reset and holds it until the APB side has acknowledged it across the crossing (H-1, H-2). While the APB side sees it, every transfer ends with ``pslverr``.
      - Bench ``core_reset``: a two-cycle ``rst_n`` pulse while an action write waits under full traffic must end that transfer with ``pslverr``.
    * - R2-2
      - After an APB reset, the acknowledge of the core's older transfer completed the first new transfer, which was then never carried out, or returned stale data.
@@ -356,3 +356,38 @@ After run match-20 the flow brings the match partition's port registers to the r
      - ``signoff`` clocks item of run match-24 (8be7c48), at SS, TT and FF.
 
 The reading found the flow's 323 port registers the same as sign-off's, every delayed gate (key, hit, rule and operands 0, 2 and 3) driving port registers alone, the gate search passing correctly through the register groups' and the delay buffers, the port registers within -7.7 to +10.3 ps of the mean at SS, the 16 M2 strips each on its SRAM's pin edge with no cell under them, and every scan input's hold met in mode shift at FF (worst 11.1 ps). Routed and extracted figures, the typical corner and the routed repair were not checked. The M2 strips later proved a fault of their own: the router left via pads within 2 nm of them, 46 nm from the SRAMs, and counted them as shorts (all 10 of run match-21's violations at round 50), so the routed repair removes them first and leaves those markers out of its count.
+
+Review of the reset handshake and the line-rate grid
+----------------------------------------------------
+
+The core-reset flag was changed after a bench case showed the first fault below, and the change was read the same way by one reading that had no part in making it. That reading worked through a second core reset at each stage of the first one's handshake, both resets inside each other, a reset with a transfer waiting or acknowledged, and power-up, by hand and in a scratch bench of the crossing alone with random phases and resets. It found the second and third faults. The encoder's grid was changed when the partitions' power was judged at line rate (plan, Power grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - After a 40-cycle core reset whose flag cleared 2.6 ns after the release, a two-cycle reset from 12.0 to 13.6 ns had its flag cleared by the first flag's acknowledge, which was still high in the core. The APB side missed it, and a ``RANK`` write of 0x1B with its access phase at 18.1 ns completed normally and took effect, although the reset had restored 0xE4. Other writes near such a reset completed with ``pslverr`` and were still carried out.
+     - high
+     - At a core reset the flag rises only once the acknowledge of any earlier flag has fallen, and a flag still high from an earlier reset stays high. The core takes no transfer until its flag has cleared, which needs this flag's acknowledge and the request line low.
+     - Bench ``core_reset``: second resets 0.08 to 5.04 ``pclk`` cycles after the first with a write in the first ``pclk`` cycle after the second release, and writes inside a 25-cycle second reset. The earlier handshake fails it with 67 and 75 errors at the two ``pclk`` periods.
+   * - H-2
+     - An APB reset of two cycles ends as core reset A ends. The APB side's flag synchronizer is not reset, so its first acknowledge after the APB reset copies A's flag as sampled before, and clears the flag of a core reset B that follows within about 20 ns before the APB side has seen it. A ``DEFAULT_ACTION`` write with its access phase 1.9 ``pclk`` cycles after B's release was carried out and completed with ``pslverr``, and a B released while the APB side was still in reset was never reported.
+     - medium
+     - The APB side skips its first acknowledge edge after its own reset, so it acknowledges only flag samples taken a ``pclk`` cycle or more after its acknowledge fell, when the core can no longer clear a flag on the old acknowledge.
+     - Bench ``apb_reset``: 126 cases of a two-cycle ``presetn`` at the end of a long core reset followed by a two-cycle core reset, each with a write that must be refused. The earlier APB side fails it with 32 and 34 errors at the two ``pclk`` periods.
+   * - H-3
+     - In four-state simulation with the core leaving reset before the APB reset had reached the flag's acknowledge, the flag stayed unknown, and every transfer completed with ``pslverr`` unknown. Silicon resolves either way.
+     - low
+     - The flag rises whenever the core has a reset to report and the acknowledge is low, whatever the flag held.
+     - The four-state check does not make a transfer. The review's scratch bench, with the power-up timing of ``xcheck``, resolved the flag to 1.
+   * - H-4
+     - Sign-off judged the partitions' power on the whole workload run, 44% of which configures the block with no lookup. At line rate the encoder's request and key registers and its request input buffers, on open rail ends 5.4 um long at its west and east edges, would drop about 1.13% against its 1% share.
+     - medium
+     - Eleven M5 straps 10.08 um apart, 3.6 um in from each edge. The partitions' sign-off takes the workload's lookups only.
+     - Drop solved on the clock-tree database of run renc-11 at line rate: 0.74%, an estimate. Sign-off of the routed encoder is open.

@@ -140,7 +140,7 @@ Slice tables and actions are not initialized. After power-up and after every cor
 Update operations
 -----------------
 
-An operation runs in the selected instance only in idle slots, cycles in which no lookup occupies that instance's SRAM stage, so lookups are never delayed. INSERT and DELETE read and write each of the 64 words of the instance's sixteen slice tables, and need 128 idle slots. CLEAR needs 64. The read of a word and its write-back are at least two cycles apart, and the idle slots need not be adjacent.
+An operation runs in the selected instance only in idle slots, cycles in which no lookup occupies that instance's SRAM stage, so lookups are never delayed. INSERT and DELETE read and write each of the 64 words of the instance's sixteen slice tables, and need 128 idle slots. CLEAR needs 64. The read of a word and its write-back are at least two cycles apart, and the idle slots need not be adjacent. An idle slot right after a read is not used, so with every slot idle an INSERT or DELETE keeps the busy bit set for 192 cycles, and a CLEAR, which loads its write registers first, for 65.
 
 Software runs an operation as follows.
 
@@ -177,7 +177,7 @@ The instance keeps its own copy of the opcode and of the operands from the start
 APB transfers
 -------------
 
-The slave follows APB with wait states. A transfer starts in the access phase (``psel`` and ``penable`` high) and is held with ``pready`` low until the core side has carried it out. Every register lives in the ``clk`` domain, so each transfer crosses to the core and back, and takes about five ``pclk`` cycles. An action access also waits for idle lookup slots at the action SRAM, and with no idle slot at all ``pready`` stays low until one comes. ``pslverr`` is given only for the cases named on this page, always with ``pready``. A refused write has no effect, and a refused read returns 0.
+The slave follows APB with wait states. A transfer starts in the access phase (``psel`` and ``penable`` high) and is held with ``pready`` low until the core side has carried it out. Every register lives in the ``clk`` domain, so each transfer crosses to the core and back, and takes about five ``pclk`` cycles. An action access also waits for idle lookup slots at the action SRAM, and with no idle slot at all ``pready`` stays low until one comes. ``pslverr`` is given only for the cases named on this page, always with ``pready``. A refused write has no effect, except as given under Core reset, and a refused read returns 0.
 
 Register map
 ------------
@@ -298,10 +298,14 @@ Resets
 The two clock domains have their own resets. Each is sampled by a two-flop synchronizer, so a domain enters and leaves reset two edges of its clock after its pin changes. A reset resets only control state: valid bits, the update and action engines, the bridge between the domains, the range table enable bits and the configuration registers (``RANK``, ``DEFAULT_ACTION``, ``UPD_OP``, ``UPD_SELECT``). Slice tables, actions, range bounds and codes, and operand registers keep their contents.
 
 Core reset (``rst_n``)
-  Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Lookups in flight when it is asserted are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables). The APB side is told of every core reset, however short, and holds the indication until it has acknowledged it. From the assertion of ``rst_n`` until about five ``pclk`` cycles after its release, every transfer completes with ``pslverr`` and has no effect, including one that was waiting when the reset came. A read whose data had already reached the APB side completes normally with that data.
+  Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Results registered before the core enters reset, at the first two edges after ``rst_n`` falls, are delivered, and lookups still in the pipeline then are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables).
+
+  The APB side is told of every core reset, however short and however soon after another. From the assertion of ``rst_n`` until a window after its release has passed, every transfer that the core has not yet carried out completes with ``pslverr`` and has no effect, including one that was waiting when the reset came, and no transfer raised before or during the reset is carried out after it. The window is longer after a short reset. Counted from the release of ``rst_n`` to the rising edge of ``pclk`` that begins the transfer's access phase, it ends between 1.17 and 1.23 ``pclk`` cycles after a reset of 40 ``clk`` cycles or more and between 4.01 and 4.07 cycles after a two-cycle reset, depending on the phase between the clocks. A reset that follows another within a few ``pclk`` cycles can extend it to 7.0 cycles after its own release. The APB side acknowledges the indication by itself, so software learns of a core reset only from a transfer refused in this window.
+
+  A transfer that the core had carried out before it entered reset keeps its effect on storage that the reset does not clear. It completes normally if its acknowledge had already reached the APB side, and otherwise with ``pslverr``, so a write can complete with ``pslverr`` although it took effect.
 
 APB reset (``presetn``)
-  While the APB side is in reset, ``pready`` and ``pslverr`` are low and no transfer is taken. Lookups go on with the configuration they have. A transfer that the core had already taken when ``presetn`` was asserted is carried out in full but never acknowledged. After the release, the first transfer is taken as new in the first access cycle, and the core finishes any older transfer first.
+  While the APB side is in reset, ``pready`` and ``pslverr`` are low and no transfer is taken. Lookups go on with the configuration they have. A transfer whose access phase has begun when ``presetn`` is asserted is carried out whole or not at all, and is not acknowledged. A transfer may begin at once after the release. It is taken as new at its first access cycle at which the APB side is out of reset, the third rising edge of ``pclk`` with ``presetn`` high, and the core finishes any older transfer first. A core reset that begins and ends while the APB side is in reset is reported to every transfer whose access phase begins within five ``pclk`` cycles of the release of ``presetn``, and later transfers are taken. A transfer retried at once after such a refusal can therefore be refused again.
 
 Scan
 ----

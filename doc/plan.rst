@@ -190,7 +190,7 @@ The RTL is frozen as it stands after the per-slice rule copies (commit b9fdfdc).
 Power grid
 ----------
 
-The 3% static-drop limit is shared out as 1% inside each partition and 2% in the top grid, because the drops add. Each partition has M1 and M2 rails under every row, vertical M5 straps joined to the rails by via stacks, and horizontal M6 straps that are its supply pins. Every via stack takes M3 and M4 tracks beside the cells' pins, so each grid is only as dense as its share needs. The pitch was chosen by solving the static drop of the routed database with sign-off's power for each instance and sign-off's sources on the M6 pins, with the grid rebuilt at each pitch (``analyze_power_grid``). These figures are estimates from the typical SRAM view.
+The 3% static-drop limit is shared out as 1% inside each partition and 2% in the top grid, because the drops add. Each partition has M1 and M2 rails under every row, vertical M5 straps joined to the rails by via stacks, and horizontal M6 straps that are its supply pins. Every via stack takes M3 and M4 tracks beside the cells' pins, so each grid is only as dense as its share needs. The drop is judged at line rate, on the lookups of the workload run, since that is the block's only operating point. The pitch was chosen by solving the static drop with sign-off's power for each instance and sign-off's sources on the M6 pins, with the grid rebuilt at each pitch (``analyze_power_grid``). Rows marked as estimates were solved on a clock-tree database with the activity of the workload's lookups and of its whole run, and scaled to the whole-run drop that sign-off measured. All figures rest on the typical SRAM view.
 
 .. list-table::
    :header-rows: 1
@@ -198,33 +198,45 @@ The 3% static-drop limit is shared out as 1% inside each partition and 2% in the
    * - Level
      - VDD power
      - M5 and M6 pitch (um)
-     - Worst VDD drop
+     - Worst drop
    * - ``acl_renc``
-     - 3.4 mW
+     - 3.4 mW, whole run
      - 5.4
      - 0.351% (sign-off, run renc-6)
    * - ``acl_renc``
-     - 3.4 mW
+     - 3.4 mW, whole run
      - 10.8, first strap 0.3 um in
      - 1.03%, at the east edge, where the last strap did not fit
    * - ``acl_renc``
-     - 3.4 mW
-     - 10.8, first strap half a pitch in (built)
-     - 0.65%
+     - 3.4 mW, whole run
+     - 10.8, first strap half a pitch in
+     - 0.642% (sign-off, run renc-8)
+   * - ``acl_renc``
+     - 5.1 mW, line rate
+     - 10.8, first strap half a pitch in
+     - 1.13%, at the request inputs on the west edge (estimate, run renc-11)
+   * - ``acl_renc``
+     - 5.1 mW, line rate
+     - M5 10.08, first strap 3.6 um in, M6 10.8 (built)
+     - 0.74% (estimate, run renc-11)
    * - ``acl_match``
-     - 58.8 mW
+     - 58.8 mW, whole run
      - 5.4 (built)
-     - 0.686% (0.685% at sign-off, run match-13)
+     - 0.877% on VSS (sign-off, run match-24)
    * - ``acl_match``
-     - 58.8 mW
+     - 59.5 mW, line rate
+     - 5.4 (built)
+     - 0.88% on VSS, at a buffer of the register clock tree, whose load does not change with the traffic (estimate, run match-25)
+   * - ``acl_match``
+     - 58.8 mW, whole run
      - M5 10.8, M6 5.4
      - 2.2%
    * - ``acl_match``
-     - 58.8 mW
+     - 58.8 mW, whole run
      - 10.8, with M5 at 5.4 over the SRAMs only
      - 2.3%
 
-The encoder's grid is therefore built at 10.8 um, half a pitch in from each edge, with half of the via stacks from M2 to M5 that it had. The match partition draws 17 times the encoder's power, most of it into the SRAMs' M4 supply pins, and at 10.8 um a channel's rails end up to 9 um from the nearest strap in the channel, so its grid stays at 5.4 um.
+The encoder's request and key registers and the buffers on its request inputs toggle with every lookup and stand at its west and east edges. With the M5 straps 10.8 um apart and half a pitch in, they sit on rail ends 5.4 um long that are fed from one side only, so at line rate they would exceed the encoder's 1%. Its grid is therefore built with eleven M5 straps 10.08 um apart, 3.6 um in from each edge, one strap more than at 10.8 um. At 5.4 um the encoder had twice the via stacks, and its router still held 2,441 violations after three rounds (run renc-6). The match partition draws 17 times the encoder's power, most of it into the SRAMs' M4 supply pins, and at 10.8 um a channel's rails end up to 9 um from the nearest strap in the channel, so its grid stays at 5.4 um.
 
 Size
 ----

@@ -20,9 +20,9 @@ Runs
    * - ``busy_start``
      - Operand writes and starts to a busy instance refused with ``pslverr``, a second instance started while the first is busy
    * - ``core_reset``
-     - Two-cycle ``rst_n`` while an action write and a read wait under full traffic, an access in the first ``pclk`` cycle after release, reset during an INSERT followed by CLEAR and reload
+     - Two-cycle ``rst_n`` while an action write and a read wait under full traffic, an access in the first ``pclk`` cycle after release, reset during an INSERT followed by CLEAR and reload. Then, with lookups on every other cycle: lone resets of 40 and 2 cycles with a ``RANK`` write swept from 0 to 7 ``pclk`` cycles after the release in steps of one ``clk`` cycle, which must be refused in the first ``pclk`` cycle and prints where the window ends; a second two-cycle reset 0.08 to 5.04 ``pclk`` cycles after a first of 2 or 40 cycles, with a ``RANK`` write in the first ``pclk`` cycle after the second release (126 writes); a 25-cycle second reset 2.9 to 3.6 ``pclk`` cycles after the first, with a ``DEFAULT_ACTION`` write whose access phase begins inside it (112 writes). Each write near the second reset must end with ``pslverr`` and read back as the reset value once the window is over, and at least one refusal must come later than any refusal after a lone reset of the first's length
    * - ``apb_reset``
-     - Two-cycle ``presetn`` while an action write waits under full traffic, then a ``DEFAULT_ACTION`` write and read in the first access cycle after release
+     - Two-cycle ``presetn`` while an action write waits under full traffic, then a ``DEFAULT_ACTION`` write and read in the first access cycle after release. Then 126 cases of a two-cycle ``presetn`` inside the end of a core reset of 85 to 90 cycles, followed 8 to 28 ``clk`` cycles later by a two-cycle core reset, with a ``DEFAULT_ACTION`` write that must end with ``pslverr`` and read back 0
    * - ``range_edges``
      - Bounds 0 and 65535, equal bounds, overlaps, disabled entries, one entry with a lookup on port 65535, table writes during traffic
    * - ``range_tables``
@@ -76,7 +76,7 @@ The sign-off command does not trace scan chains, time the hierarchy flat or meas
      - Draws a router or global-route report as heat maps by layer or direction for the run records.
      - A report with no markers, run by hand
 
-The four-state check covers reset and idle behaviour only, and data outputs are not checked, since data registers are not reset. The flush uses zero-delay models, so it proves connection and order, not shift timing, which the sign-off timing of mode shift covers.
+The four-state check covers reset and idle behaviour only. It makes no APB transfer, so it did not show the unknown reset flag of design review H-3, and data outputs are not checked, since data registers are not reset. The flush uses zero-delay models, so it proves connection and order, not shift timing, which the sign-off timing of mode shift covers.
 
 Late change
 -----------
@@ -90,14 +90,17 @@ These are listed so that later tests can close them. None is hidden by a changed
 
 - Read-back through lookups shows only the winning rule. ``rule_fill`` loads all 256 rules of every instance and checks each rule on its own key and on a near miss in each slice, but a near miss in slices 0 to 2 changes the destination port, whose code then differs in more than one slice. A read bit stuck at 1 in one of those slices can go unseen.
 - Lookups that overlap a CLEAR are checked for timing only, and lookups with more than two allowed results around a half-written rule are left out.
-- An APB reset during a waiting read, both resets at once, and scan mode are not exercised. The end of the window after a core reset in which transfers get ``pslverr`` is not probed.
-- A second core reset within about three ``pclk`` cycles of the reset flag clearing can let the old flag acknowledge clear the new flag early. A transfer started then may take effect and still report ``pslverr``. This was found by reading the design and is not tested.
+- An APB reset during a waiting read, both resets at once, and scan mode are not exercised.
+- The end of the window after a lone core reset is printed but checked only for refusal in the first ``pclk`` cycle after the release, not against the figures of the interface page.
+- Around two close core resets the bench does not sweep a transfer already waiting when the second reset comes, a transfer more than one ``pclk`` cycle after the second release, or second resets other than 2 and 25 cycles. The write inside the second reset caught the faulty handshake only in a narrow band (access phase 0.30 to 0.44 ``pclk`` cycles before the second release, after a two-cycle first reset 3.1 to 3.6 cycles earlier), 6 to 8 times a run. Lookups in these steps accept either register value, so only the read-back shows a write that took effect.
+- The core reset after an APB reset caught the stale flag acknowledge in about 30 of the 126 cases, for two of the six lengths of the first reset, with about one ``clk`` cycle of margin on each side. Only one register, one access time, two-cycle resets, no lookup traffic and the fixed ``pclk`` phase at 10 and 9.97 ns are tried, and the window after the second core reset is bounded only by the read-back 8 ``pclk`` cycles later.
+- The check that some refusal comes only from the second of two close resets also passes on the faulty handshake, whose refusals came late enough. It was seen to fail only on vectors whose sweep never leaves the first reset's window.
 - The busy guards of ``acl_match`` and the reset of the encoder's request valid bit cannot be reached through the top, which refuses a start or an operand write to a busy instance and resets its own valid chain. ``tb/acl_match_busy_tb.sv`` drives one match partition alone, starts a CLEAR and an INSERT and rewrites the operands while an update runs, and then checks the rules by lookups. The match partition's sign-off configuration runs it as an extra bench, and it catches both guard mutants. The encoder's valid bit has no such bench.
 
 Mutant survivors
 ----------------
 
-The mutant bars pass at every level. The top and encoder figures are from the bench and mutant runs on the vectors of this change, and the match figures from its mutant run with the partition bench added. The match partition's configuration also runs ``tb/acl_match_busy_tb.sv`` as an extra bench, which counts in CI but not at a release. The top bench alone catches 29 of 30 and 19 of 20 there, which is what binds at a release.
+The mutant bars pass at every level. The figures are from the bench, coverage and mutant runs of each level on the RTL and bench of the core-reset handshake change, run with sign-off limited to those checks. Bench times vary with the machine's load. The match partition's configuration also runs ``tb/acl_match_busy_tb.sv`` as an extra bench, which counts in CI but not at a release. The top bench alone catches 29 of 30 and 19 of 20 there, which is what binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -107,15 +110,15 @@ The mutant bars pass at every level. The top and encoder figures are from the be
      - All modules
      - Control logic
    * - ``bosna_acl``
-     - 22.0 s
+     - 20.5 s
      - 29 of 30 caught, 1 set aside
      - 20 of 20 caught
    * - ``acl_match``
-     - 23.0 s, and the partition bench
+     - 27.8 s, and the partition bench
      - 30 of 30 caught, 1 set aside
      - 20 of 20 caught
    * - ``acl_renc``
-     - 22.4 s
+     - 29.7 s
      - 29 of 30 caught
      - 20 of 20 caught
 

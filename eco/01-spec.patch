@@ -1,6 +1,5 @@
-diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 18:32:42.494562058 +0000
-+++ b/doc/interface.rst	2026-12-21 18:32:42.497630211 +0000
+--- a/doc/interface.rst	2026-12-24 14:24:27.951568219 +0000
++++ b/doc/interface.rst	2026-12-24 14:24:28.210541100 +0000
 @@ -126,7 +126,7 @@
  
  1. The source port is compared with every enabled entry of the source range table, and the destination port with every enabled entry of the destination table. An entry hits when ``low <= port <= high``, both bounds inclusive. The codes of all hitting entries of a table are ORed into that table's port code, 8 bits for the source and 16 bits for the destination. A port that hits no entry gets code 0. Software chooses the codes by the layered range encoding of the reference *Ingredients to enhance the performance of two-stage TCAM-based packet classifiers in internet of things: greedy layering, bit auctioning and range encoding*, section 3.4.
@@ -106,12 +105,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +The two clock domains have their own resets. Each is sampled by a two-flop synchronizer, so a domain enters and leaves reset two edges of its clock after its pin changes. A reset resets only control state: valid bits, the rule-valid masks, the update and action engines, the bridge between the domains, the range table enable bits and the configuration registers (``RANK``, ``DEFAULT_ACTION``, ``UPD_OP``, ``UPD_SELECT``). Slice tables, actions, range bounds and codes, and operand registers keep their contents.
  
  Core reset (``rst_n``)
--  Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Lookups in flight when it is asserted are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables). The APB side is told of every core reset, however short, and holds the indication until it has acknowledged it. From the assertion of ``rst_n`` until about five ``pclk`` cycles after its release, every transfer completes with ``pslverr`` and has no effect, including one that was waiting when the reset came. A read whose data had already reached the APB side completes normally with that data.
-+  Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Lookups in flight when it is asserted are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables). Every bit of every rule-valid mask clears, so no rule hits until software validates it again. The APB side is told of every core reset, however short, and holds the indication until it has acknowledged it. From the assertion of ``rst_n`` until about five ``pclk`` cycles after its release, every transfer completes with ``pslverr`` and has no effect, including one that was waiting when the reset came. A read whose data had already reached the APB side completes normally with that data.
+-  Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Results registered before the core enters reset, at the first two edges after ``rst_n`` falls, are delivered, and lookups still in the pipeline then are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables).
++  Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Results registered before the core enters reset, at the first two edges after ``rst_n`` falls, are delivered, and lookups still in the pipeline then are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables). Every bit of every rule-valid mask clears, so no rule hits until software validates it again.
  
- APB reset (``presetn``)
-   While the APB side is in reset, ``pready`` and ``pslverr`` are low and no transfer is taken. Lookups go on with the configuration they have. A transfer that the core had already taken when ``presetn`` was asserted is carried out in full but never acknowledged. After the release, the first transfer is taken as new in the first access cycle, and the core finishes any older transfer first.
-@@ -367,7 +413,7 @@
+   The APB side is told of every core reset, however short and however soon after another. From the assertion of ``rst_n`` until a window after its release has passed, every transfer that the core has not yet carried out completes with ``pslverr`` and has no effect, including one that was waiting when the reset came, and no transfer raised before or during the reset is carried out after it. The window is longer after a short reset. Counted from the release of ``rst_n`` to the rising edge of ``pclk`` that begins the transfer's access phase, it ends between 1.17 and 1.23 ``pclk`` cycles after a reset of 40 ``clk`` cycles or more and between 4.01 and 4.07 cycles after a two-cycle reset, depending on the phase between the clocks. A reset that follows another within a few ``pclk`` cycles can extend it to 7.0 cycles after its own release. The APB side acknowledges the indication by itself, so software learns of a core reset only from a transfer refused in this window.
+ 
+@@ -371,7 +417,7 @@
     * - ``upd_op``, ``upd_start``
       - in
       - 3, 1
@@ -120,7 +119,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``upd_busy``
       - out
       - 1
-@@ -376,3 +422,23 @@
+@@ -380,3 +426,23 @@
       - in, out
       - 8 chains
       - ``rst_n`` is the top's synchronized core reset
@@ -144,9 +143,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +     - S-3
 +   * - Mask cleared by ``rst_n`` low
 +     - every edge with ``rst_n`` low
-diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-21 18:32:42.494663729 +0000
-+++ b/doc/plan.rst	2026-12-21 18:32:42.501312934 +0000
+--- a/doc/plan.rst	2026-12-24 14:24:27.950940922 +0000
++++ b/doc/plan.rst	2026-12-24 14:24:28.242610324 +0000
 @@ -60,7 +60,7 @@
     * - 6
       - match
@@ -168,7 +166,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  Register clock tree
  ~~~~~~~~~~~~~~~~~~~
-@@ -176,7 +176,7 @@
+@@ -180,7 +180,7 @@
  Late change
  -----------
  

@@ -39,6 +39,7 @@ module acl_apb_slave (
   logic        pready_q;
   logic        pslverr_q;
   logic        flag_ack_q;
+  logic        flag_fresh_q;
   logic [31:0] prdata_q;
 
   // Synchronize the core side
@@ -80,17 +81,23 @@ module acl_apb_slave (
   assign complete = finish | refuse;
 
   // Run the request and completion
+  // The flag synchronizer is not reset, so at the first edge after a reset it
+  // still holds the flag as sampled at the reset's first edge, which the core
+  // may since have cleared. The acknowledge skips that edge, because a stale
+  // sample would clear a new flag before this side has seen it.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       req_q <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       flag_ack_q <= 1'b0;
+      flag_fresh_q <= 1'b0;
     end else begin
       req_q <= start | (req_q & ~complete);
       pready_q <= complete;
       pslverr_q <= refuse | (finish & reply_error);
-      flag_ack_q <= flag_sync;
+      flag_ack_q <= flag_sync & flag_fresh_q;
+      flag_fresh_q <= 1'b1;
     end
   end
 

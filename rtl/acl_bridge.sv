@@ -54,6 +54,7 @@ module acl_bridge (
   logic        req_sync;
   logic        flag_ack_sync;
   logic        flag_q;
+  logic        pending_q;
   logic        ack_q;
   logic        dropped_q;
   logic        accept;
@@ -108,7 +109,7 @@ module acl_bridge (
   );
 
   // Copy the held transfer on acceptance
-  assign accept = (state_q == IDLE) & req_sync & ~flag_q;
+  assign accept = (state_q == IDLE) & req_sync & ~pending_q;
 
   acl_clock_gate u_copy_gate (
     .clk       (clk),
@@ -240,13 +241,21 @@ module acl_bridge (
     end
   end
 
-  // Hold the core reset flag until the APB side has seen it
-  // The flag clears only with the request seen low, so a request raised
-  // before the reset is never taken after it.
+  // Report the core reset to the APB side
+  // A reset that comes while the acknowledge of an earlier flag is still high
+  // raises the flag only once that acknowledge has fallen, so only the APB
+  // side's answer to this flag can clear it. A flag still high from an
+  // earlier reset stays high. The core takes no transfer until the flag has
+  // cleared, and it clears only with the request seen low, so a request
+  // raised before or during the reset is never taken after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending_q <= 1'b1;
+      flag_q <= flag_q | ~flag_ack_sync;
+    end else if (pending_q & ~flag_ack_sync) begin
       flag_q <= 1'b1;
-    end else if (flag_ack_sync & ~req_sync) begin
+    end else if (pending_q & flag_q & flag_ack_sync & ~req_sync) begin
+      pending_q <= 1'b0;
       flag_q <= 1'b0;
     end
   end

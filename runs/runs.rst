@@ -626,3 +626,24 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - router 4,729, 1,090, 888, 759, 659, 620, 600, 598, 598, 590, 491, 335, 254, 127, 123 after rounds 0 to 14
      - -
      - not recorded separately; 256 mask gates at most 29.0 um from their registers, 658 cells in the reserve
+   * - match-25
+     - the commit of the core-reset handshake change (no match-partition stage input differs from 8be7c48 but the sign-off configuration), ``make -k -j3 signoff`` from an empty build folder
+     - sign-off, whole: SIGNOFF OPEN, 26 checks passed, every failure on the pending list
+     - -58.6 (sign-off, 73 endpoints of slice 5)
+     - -2,939 (sign-off)
+     - -0.55 at FF (sign-off, 2 SRAM address pins)
+     - 86
+     - 2 router markers (M4, column 1's pin edge); DRC and LVS pass
+     - -
+     - not recorded separately; global route and router counts to round 14 repeat match-24; power at line rate 59.7 mW, IR 0.877% on VSS
+   * - renc-11
+     - the commit of the core-reset handshake change, grid of eleven M5 straps 10.08 um apart, ``make -k signoff-acl_renc`` beside match-25
+     - detailed route, round 2 when recorded, still running
+     - +19.1 (global route, estimate)
+     - 0 (global route, estimate)
+     - -
+     - 0
+     - router 9,972 and 2,454 after rounds 0 and 1
+     - -
+     - not recorded separately; line-rate drop on the clock-tree database about 0.74% against about 1.13% on the 10.8 um grid (estimates scaled to renc-8's sign-off)
+

@@ -42,6 +42,12 @@ load_ff = 4.0
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# Power at line rate, on the workload run's lookups only
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

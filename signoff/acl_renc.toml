@@ -42,6 +42,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Power at line rate, on the workload run's lookups only
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
