@@ -627,7 +627,7 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - -
      - not recorded separately; 256 mask gates at most 29.0 um from their registers, 658 cells in the reserve
    * - match-25
-     - the commit of the core-reset handshake change (no match-partition stage input differs from 8be7c48 but the sign-off configuration), ``make -k -j3 signoff`` from an empty build folder
+     - f84f66b (stages), 50f36ab (sign-off configuration), ``make -k -j3 signoff`` from an empty build folder
      - sign-off, whole: SIGNOFF OPEN, 26 checks passed, every failure on the pending list
      - -58.6 (sign-off, 73 endpoints of slice 5)
      - -2,939 (sign-off)
@@ -635,15 +635,15 @@ Each row is one run of the flow, named by level and number, with the commit it r
      - 86
      - 2 router markers (M4, column 1's pin edge); DRC and LVS pass
      - -
-     - not recorded separately; global route and router counts to round 14 repeat match-24; power at line rate 59.7 mW, IR 0.877% on VSS
+     - ``match-25.rst``
    * - renc-11
-     - the commit of the core-reset handshake change, grid of eleven M5 straps 10.08 um apart, ``make -k signoff-acl_renc`` beside match-25
-     - detailed route, round 2 when recorded, still running
+     - 50f36ab, ``make -k signoff-acl_renc`` beside match-25
+     - detailed route, round 6 when recorded, still running
      - +19.1 (global route, estimate)
      - 0 (global route, estimate)
      - -
      - 0
-     - router 9,972 and 2,454 after rounds 0 and 1
+     - router 9,972, 2,454, 2,303, 342, 172, 97 after rounds 0 to 5
      - -
-     - not recorded separately; line-rate drop on the clock-tree database about 0.74% against about 1.13% on the 10.8 um grid (estimates scaled to renc-8's sign-off)
+     - ``renc-11.rst``
 

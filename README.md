@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-9 (a6e3fb4)](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder's last sign-off gave SIGNOFF PASS with 28 checks (run renc-8), with its power taken over the whole workload run. Judged at line rate, on the workload's lookups only, its drop would be about 1.13% against its 1% share (an estimate), so its grid now has eleven M5 straps 10.08 um apart instead of ten at 10.8 um; the rebuild on that grid (run renc-11) was still in the detailed route when this was written and has no sign-off. The match partition, rebuilt again from an empty build folder (run match-25, which repeats match-24 through the route), gives SIGNOFF OPEN with 26 checks passed: every failure is on the pending list, and power and IR at line rate pass (59.7 mW, 0.877% on VSS). Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top's layout predates the change to the core-reset handshake described below and has not been built again with it, so its sign-off and flat timing are not current. The top on the partitions of runs match-16 and renc-8 routed clean, passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
+The design is not signed off. The range encoder's last sign-off gave SIGNOFF PASS with 28 checks (run renc-8), with its power taken over the whole workload run. Judged at line rate, on the workload's lookups only, its drop would be about 1.13% against its 1% share (an estimate, run renc-11), so its grid now has eleven M5 straps 10.08 um apart instead of ten at 10.8 um; the rebuild on that grid (run renc-11, 50f36ab) was still in the detailed route when this was written and has no sign-off. The match partition, rebuilt again from an empty build folder (run match-25, flow of f84f66b with the sign-off configuration of 50f36ab, which repeats match-24 through the route), gives SIGNOFF OPEN with 26 checks passed: every failure is on the pending list, and power and IR at line rate pass (59.7 mW, 0.877% on VSS). Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top's layout predates the change to the core-reset handshake described below and has not been built again with it, so its sign-off and flat timing are not current. The top on the partitions of runs match-16 and renc-8 routed clean, passes its clock and electrical checks, and misses setup by 6.5 ps and hold by 8.9 ps at FF on the request paths into the encoder (run top-10). Flat timing across the levels misses setup by 102.8 ps on the key from the encoder to the match partitions, and hold by 9.7 ps at FF (top-9). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
 
 A `make signoff` from an empty build folder at one commit has not yet run to its end. Those of runs match-24 and match-25 built and signed off the match partition in about five hours, while the encoder's detailed route was still in its first rounds (22 to 59 minutes a round on six threads).
 
@@ -26,9 +26,9 @@ The RTL is frozen at commit b9fdfdc. A change to it now needs a reason from a re
 | Match routing in M1 to M6 | routes | global route overflow 86, kept; 2 router markers after 30 rounds, M4 spacing and end of line at column 1's SRAM pin edge; DRC and LVS clean in sign-off; the routed repair was dropped | match-24 (8be7c48) |
 | Encoder routing | routes | 0 router violations after 10 detailed rounds, DRC and LVS clean | renc-8 (932250c) |
 | Outlines at RTL freeze | at most 32,200, 4,480 and 236,600 um2 | 32,148 (`acl_match`), 4,468 (`acl_renc`), 199,432 (top) um2 | match-15 (403cad1), renc-8 (932250c), top-8 (e041d46) |
-| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off at line rate: 0.877% VSS (`acl_match`, 59.7 mW); `acl_renc` on its new grid about 0.74% at line rate, an estimate on the clock-tree database, not signed off (0.642% at sign-off on the old grid and whole-run power, run renc-8); top grid 0.92% on whole-run power, not judged at line rate; SRAM power from the typical view, so all are estimates | match-25, renc-11, renc-8 (932250c), top-8 (e041d46) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | mutant runs on the bench and RTL of the core-reset handshake change |
-| Line and branch coverage | 90% | 100% lines and branches at every level | coverage runs on the bench and RTL of the core-reset handshake change |
+| Static IR drop | 3% per rail (2% top grid, 1% partitions) | sign-off at line rate: 0.877% VSS (`acl_match`, 59.7 mW); `acl_renc` on its new grid about 0.74% at line rate, an estimate on the clock-tree database, not signed off (0.642% at sign-off on the old grid and whole-run power, run renc-8); top grid 0.92% on whole-run power, not judged at line rate; SRAM power from the typical view, so all are estimates | match-25 (f84f66b, sign-off configuration of 50f36ab), renc-11 (50f36ab), renc-8 (932250c), top-8 (e041d46) |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | top 29 and 20, match 30 and 20 (29 and 19 by the top bench alone), renc 29 and 20 | bench, coverage and mutant runs at 50f36ab |
+| Line and branch coverage | 90% | 100% lines and branches at every level | bench, coverage and mutant runs at 50f36ab |
 
 The run names refer to `runs/runs.rst`, where each run's commit is given.
 
