@@ -99,8 +99,36 @@ match-25, renc-14 and top-11):
 Flat, the request enters the encoder at 1,357.7 ps and passes a BUFx2, an
 HB4xp67 hold cell (85 ps) and an input buffer inside it before its
 register, whose clock comes 199 ps after the encoder's clock pin. The
-top's sign-off on the encoder's views passes these paths, so the views and
-the flat netlist disagree on them. The cause was not found in this run.
+top's sign-off on the encoder's views passes these paths (req_tuple[56]
+by 4.0 ps), so the views and the flat netlist disagree on them by 69 ps.
+
+Read again after the run, from its sign-off and flat timing reports and
+one timing session on the sign-off's own databases and parasitics, with no
+change to the layout, two causes account for 66 ps of it:
+
+- The port budget's reference. Flat, the mean clock arrival is that of
+  all 23,456 registers, and the register nearest it is one of
+  ``u_match2``'s, at 734.0 ps (late, SS). The top's sign-off reads the
+  partitions as macros, so its mean is that of the top's own 566
+  registers, and the register nearest it, ``u_bridge.rank[5]``, is at
+  685.9 ps: the request arrives 48.1 ps earlier there. The flat session's
+  late means at SS are 687.1 ps for the top's registers, 721.2 to 737.9 ps
+  for the four match instances and 766.1 ps for the encoder. The top's
+  tree aims its registers at the match partitions' means as the placement
+  estimates them, and on the extracted wires they stand 34 to 51 ps
+  before them.
+- The encoder's view carries no on-chip variation. Its slow view gives
+  ``req_tuple[56]`` a falling setup arc of -54.1 ps. Flat, the same path
+  has 148.9 ps of data path and 204.2 ps of early clock path inside the
+  encoder and an 18.9 ps setup time, about -36.4 ps in all: the 5% derates
+  on the paths inside the encoder, 17.7 ps, are missing from the view.
+
+The hold misses at FF on the request into the encoder have setup slack at
+SS to spare, 2.8 to 110 times the miss (``req_valid``: hold -6.1 ps, setup
++17.0 ps; ``req_tuple[46]``: -8.0 and +31.3 ps), but the smallest delay
+the top can add, a BUFx2, gives 11 to 13 ps at FF for 29 to 36 ps at SS,
+more than most of them can spare. That is why the routed repair met only
+2 of the 66 endpoints.
 
 The run ended in SIGNOFF FAIL with 26 checks passed, slack and levels
 open (the match partition's own run is OPEN), and DRC failed only on its

@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-11 (f6bfc9e)](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder gives SIGNOFF PASS with 27 checks at line rate (run renc-14, f6bfc9e): 5.29 mW, 0.853% drop on VDD against its 1% share, setup +1.4 ps at SS and hold +9.1 ps at FF. Its grid has eleven M5 straps 10.08 um apart, its gated clock nets keep the default spacing, which took its detailed route from over five hours to 12 minutes, and its final stage swaps 19 cells of the configuration read-back to SLVT. The match partition, rebuilt again from an empty build folder (run match-25, flow of f84f66b with the sign-off configuration of 50f36ab, which repeats match-24 through the route), gives SIGNOFF OPEN with 26 checks passed: every failure is on the pending list, and power and IR at line rate pass (59.7 mW, 0.877% on VSS). Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top has been built again on these partitions with the mended core-reset handshake (run top-11, f6bfc9e). It routes with no violation. Its sign-off passes equivalence, crossings, clocks, electrical, routing, LVS, power and IR (1.23% on VSS at line rate against the top grid's 2%), and misses setup by 5.8 ps at SS (`u_match1` to `u_bridge.upd_start[3]`) and hold by 8.0 ps at FF on the request paths into the encoder, as in run top-10. Its DRC passes on the 406 of 2,028 windows that the deck drew, and the levels check stays open while the match partition is. Flat timing across the levels misses setup by 65.2 ps at SS on the request into the encoder's registers, which the top passes on the encoder's views, and hold by 6.0 ps at FF on a result output (run top-11). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
+The design is not signed off. The range encoder gives SIGNOFF PASS with 27 checks at line rate (run renc-14, f6bfc9e): 5.29 mW, 0.853% drop on VDD against its 1% share, setup +1.4 ps at SS and hold +9.1 ps at FF. Its grid has eleven M5 straps 10.08 um apart, its gated clock nets keep the default spacing, which took its detailed route from over five hours to 12 minutes, and its final stage swaps 19 cells of the configuration read-back to SLVT. The match partition, rebuilt again from an empty build folder (run match-25, flow of f84f66b with the sign-off configuration of 50f36ab, which repeats match-24 through the route), gives SIGNOFF OPEN with 26 checks passed: every failure is on the pending list, and power and IR at line rate pass (59.7 mW, 0.877% on VSS). Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top has been built again on these partitions with the mended core-reset handshake (run top-11, f6bfc9e). It routes with no violation. Its sign-off passes equivalence, crossings, clocks, electrical, routing, LVS, power and IR (1.23% on VSS at line rate against the top grid's 2%), and misses setup by 5.8 ps at SS (`u_match1` to `u_bridge.upd_start[3]`) and hold by 8.0 ps at FF on the request paths into the encoder, as in run top-10. Its DRC passes on the 406 of 2,028 windows that the deck drew, and the levels check stays open while the match partition is. Flat timing across the levels misses setup by 65.2 ps at SS on the request into the encoder's registers, which the top passes on the encoder's views, and hold by 6.0 ps at FF on a result output (run top-11). Flat, the request budget counts from the mean of every register in the hierarchy, 48.1 ps later than the mean of the top's own registers that the top's sign-off sees, and the encoder's timing view leaves out the 5% derates inside the encoder, about 18 ps on these paths (`runs/top-11.rst`). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
 
 A `make signoff` from an empty build folder at one commit has not yet run to its end. Runs match-24 and match-25 built and signed off the match partition in about five hours. The encoder now takes about 40 minutes from synthesis to sign-off, and the top about an hour to its final stage.
 
