@@ -133,7 +133,7 @@ Check them again once memory views with corners are available, and do not sign t
 Sign-off status
 ---------------
 
-The block is not signed off, and neither is the match partition. The range encoder is (SIGNOFF PASS at line rate, run renc-14). Each open item stands in ``signoff/pending`` with its figure and run, and you should read it before you rely on a figure on this page. In short, the match partition misses setup by 58.6 ps at SS on 73 write registers of slice 5, has 22 pins over the slew limit and leaves 2 router markers (run match-25). The top misses setup by 5.8 ps at SS on the update busy flag into the bridge and hold by 8.0 ps at FF on the request paths into the encoder (run top-11). Flat timing across the levels misses setup by 65.2 ps at SS on the request into the encoder's registers and hold by 6.0 ps at FF on a result output (run top-11). The top's sign-off counts the request budget from the mean of its own registers, 48.1 ps before the mean of every register that flat timing counts from, and reads the encoder's view without its inside derates. The late change to the match partition is not signed off either (run eco-6). The tables below come from the sign-off runs of match-25, renc-14 and top-11.
+The block is not signed off, and neither is the match partition. The range encoder is (SIGNOFF PASS at line rate, run renc-14). Each open item stands in ``signoff/pending`` with its figure and run, and you should read it before you rely on a figure on this page. In short, the match partition misses setup by 58.6 ps at SS on 73 write registers of slice 5, has 22 pins over the slew limit and leaves 2 router markers (run match-25). The top misses setup by 5.8 ps at SS on the update busy flag into the bridge and hold by 8.0 ps at FF on the request paths into the encoder (run top-11). Flat timing across the levels misses setup by 65.2 ps at SS on the request into the encoder's registers and hold by 6.0 ps at FF on a result output (run top-11). The top's sign-off counts the request budget from the mean of its own registers, 48.1 ps before the mean of every register that flat timing counts from, and reads the encoder's view without its inside derates. The late change to the match partition is not signed off either (run eco-6), and the block on four ECO instances misses setup by 119.3 ps at SS on the update busy flag into the bridge, hold by 8.0 ps at FF as above, and the slew and capacitance limits at the repeater that drives ``upd_op[0]`` into the instances. The tables below come from the sign-off runs of match-25, renc-14 and top-11.
 
 In the verdict, ``open`` means that the check fails under a row of ``signoff/pending``, and ``fail`` that it fails with no row. A check whose only failing item is ``pending/*`` passes in itself, and the pending row that the run read had nothing left to cover.
 

@@ -100,4 +100,52 @@ routing, IR and mutants. Setup misses by 119.3 ps at SS from
 on the frozen views), hold by 8.0 ps at FF on the request into the encoder
 as in the frozen top, and 10 pins exceed the slew limit at SS (worst
 ``place2479/Y``, 397 ps). LVS failed only because its pending row no longer
-applied. The row is removed.
+applied. The row is removed. Its DRC was still running when that
+session ended, so the run gave no verdict.
+
+The same sign-off ran again whole, with no input of the layout changed:
+``make eco-signoff-bosna_acl`` on four cores at commit 3192c92, then
+``signoff run signoff/bosna_acl_eco.toml -j 8 --record`` at commit
+521a49d, since the first
+gave SIGNOFF FAIL only for want of a row in ``runs/signoff.csv``.
+Both runs give the figures above, and also pass LVS, and DRC on 406 of
+the die's 2,028 windows (the deck took 7,127 s on four cores and 4,435 s on eight). The drop
+at line rate is 0.93% on VDD and 1.23% on VSS, and power 252.0 mW. The
+slew misses and the one capacitance miss (``place2479/Y``, 95.1 fF
+against 92.2 at FF) are at the top's repeater that drives
+``upd_op[0]`` into the four instances: that pin presents 38.9 fF in the
+ECO partition's fast view, against 1.1 fF in the frozen partition's that
+the top's repair sized the repeater for, since the ECO's mask logic puts
+a CKINVDCx20 inverter (``u_valid._45751_``) on the pin itself. The recorded
+run ends in SIGNOFF OPEN with 26 checks passed: slack, electrical and
+levels are open on their pending rows (the ECO partition itself is not
+signed off), and no check fails.
+
+Flat timing of this hierarchy (``scripts/flat_timing.sh -t
+build/signoff/bosna_acl_eco -m build/signoff/acl_match_eco -r
+build/signoff/acl_renc -o build/flat_timing_eco``, the script that
+``make eco-flat-timing`` runs, on the sign-off folders of the first of
+those runs, eco-6 and renc-14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Result
+   * - func SS, setup
+     - -270.4 ps (TNS -37,099 ps), ``u_bridge.upd_op[0]`` to
+       ``u_match3/u_engine.read_q``: ``place2479`` drives 89.9 fF with
+       291 ps of slew, 675 ps at the instance's first cell, an HB4xp67
+       that then takes 219 ps
+   * - func SS, hold
+     - met
+   * - func FF, hold
+     - -36.5 ps (TNS -8,411 ps), ``u_match2/match_q[125]`` to
+       ``u_match2/u_valid.g_group[0].valid_q[10]``, a mask register on
+       the late clock branch
+   * - shift SS and FF
+     - met
+
+The match instances' late mean arrival at SS rises from 721.2 to 737.9 ps
+in the frozen hierarchy to 742.1 to 758.8 ps, with their latest register
+at up to 953.2 ps, against 822.9 ps before.

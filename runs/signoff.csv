@@ -49,3 +49,21 @@ bosna_acl,setup_slack_ns,-0.005768
 bosna_acl,synth_cells,2484
 bosna_acl,timed_endpoints,4568
 bosna_acl,wire_length_um,145571
+bosna_acl_eco,bench_latency_cycles,11
+bosna_acl_eco,bench_lookups_per_cycle,1
+bosna_acl_eco,bench_traffic_end_ns,39397.6
+bosna_acl_eco,bench_traffic_start_ns,19061.6
+bosna_acl_eco,cell_area_um2,689.444
+bosna_acl_eco,core_area_um2,199432
+bosna_acl_eco,die_area_um2,199432
+bosna_acl_eco,excepted_endpoints,642
+bosna_acl_eco,exceptions,22
+bosna_acl_eco,hold_slack_ns,-0.007972
+bosna_acl_eco,max_delays_ns,10.8
+bosna_acl_eco,multicycles,3
+bosna_acl_eco,period_ns,0.8
+bosna_acl_eco,power_mw,252.023
+bosna_acl_eco,setup_slack_ns,-0.119332
+bosna_acl_eco,synth_cells,2484
+bosna_acl_eco,timed_endpoints,4568
+bosna_acl_eco,wire_length_um,145571

@@ -34,7 +34,7 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`, sign-off with `make eco-signoff-acl_match`) and is not signed off. On the final database of run match-25 it kept outline and pins and moved or removed 0.07% of the frozen cells, and its route ended with 10 router markers after 30 rounds (run eco-6, 50f36ab to f41ac0d). Its power and drop at line rate pass, 59.7 mW and 0.930% on VSS at the same clock buffer as the frozen partition (estimates, since the SRAM power comes from the typical view). The inserted mask registers clock up to 180 ps after the partition's mean, so setup misses by 203.7 ps at SS and hold by 112.2 ps at SS and 96.0 ps at FF, 80 pins exceed the slew limit, and three M3 shorts to VDD stand beside the mask logic. The routed repair's 489 hold buffers left its router at 3,180 violations, so the flow dropped it. The earlier runs eco-2 to eco-5 are recorded in `runs/`. The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`). On run top-11 with eco-6's partitions its sign-off passes equivalence, crossings, clocks, routing, IR and mutants, misses setup by 119.3 ps at SS on the update busy flag into the bridge and hold by 8.0 ps at FF as the frozen top does, has 10 slew misses, and fails LVS only on a pending row that no longer applies, which is now removed. `make handoff` writes the hand-off views of every level and variant.
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`, sign-off with `make eco-signoff-acl_match`) and is not signed off. On the final database of run match-25 it kept outline and pins and moved or removed 0.07% of the frozen cells, and its route ended with 10 router markers after 30 rounds (run eco-6, 50f36ab to f41ac0d). Its power and drop at line rate pass, 59.7 mW and 0.930% on VSS at the same clock buffer as the frozen partition (estimates, since the SRAM power comes from the typical view). The inserted mask registers clock up to 180 ps after the partition's mean, so setup misses by 203.7 ps at SS and hold by 112.2 ps at SS and 96.0 ps at FF, 80 pins exceed the slew limit, and three M3 shorts to VDD stand beside the mask logic. The routed repair's 489 hold buffers left its router at 3,180 violations, so the flow dropped it. The earlier runs eco-2 to eco-5 are recorded in `runs/`. The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`). On run top-11 with eco-6's partitions its sign-off (521a49d, recorded) passes equivalence, crossings, clocks, routing, LVS, DRC (on the 406 of 2,028 windows drawn), IR (1.23% on VSS at line rate), power (252.0 mW), bench, coverage and mutants, and ends in SIGNOFF OPEN with 26 checks passed: setup misses by 119.3 ps at SS on the update busy flag into the bridge, hold by 8.0 ps at FF as in the frozen top, and the top's repeater for `upd_op[0]` breaks the slew and capacitance limits, because the ECO partition puts a large inverter on that pin (38.9 fF against 1.1). Flat timing of this hierarchy misses setup by 270.4 ps at SS behind that repeater and hold by 36.5 ps at FF at a mask register inside a match instance (`runs/eco-6.rst`). `make handoff` writes the hand-off views of every level and variant.
 
 ## Size and outlines
 
