@@ -19,7 +19,7 @@ Hand-off views
 
 Compare the manifest's database hash with the one in the tables below before you use a figure from this page with those views.
 
-The Liberty views are written one corner a session, on the built clock tree and without the port driving cell, which keeps your drivers from being counted twice. Their arcs carry no on-chip variation for the paths inside the block: on the encoder's request inputs, the encoder's slow view gives setup 17.7 ps less than flat timing of the same paths with the 5% derates (run top-11). Derate the arcs yourself, or time the block flat from its netlist and SPEF. The abstract obstructs each layer that the block occupies, so route around the block and not over it. The SPEF is that of the sign-off extraction where sign-off read the same database, and the flow's extraction otherwise. Until a hand-off is written, the tables read the top's outline and pins from its routed DEF, and the Outlines table names the view it read.
+The Liberty views are written one corner a session, on the built clock tree and without the port driving cell, which keeps your drivers from being counted twice. Their arcs carry no on-chip variation for the paths inside the block: for the encoder's input ``req_tuple[56]``, the encoder's slow view gives a setup arc 17.7 ps below what flat timing of the same path gives with the 5% derates (run top-11), and the other views were not compared. Derate the arcs yourself, or time the block flat from its netlist and SPEF. The abstract obstructs each layer that the block occupies, so route around the block and not over it. The SPEF is that of the sign-off extraction where sign-off read the same database, and the flow's extraction otherwise. Until a hand-off is written, the tables read the top's outline and pins from its routed DEF, and the Outlines table names the view it read.
 
 Outline and pins
 ----------------
