@@ -106,11 +106,10 @@ session ended, so the run gave no verdict.
 The same sign-off ran again whole, with no input of the layout changed:
 ``make eco-signoff-bosna_acl`` on four cores at commit 3192c92, then
 ``signoff run signoff/bosna_acl_eco.toml -j 8 --record`` at commit
-521a49d, since the first
-gave SIGNOFF FAIL only for want of a row in ``runs/signoff.csv``.
-Both runs give the figures above, and also pass LVS, and DRC on 406 of
-the die's 2,028 windows (the deck took 7,127 s on four cores and 4,435 s on eight). The drop
-at line rate is 0.93% on VDD and 1.23% on VSS, and power 252.0 mW. The
+521a49d, since the first gave SIGNOFF FAIL only for want of a row in
+``runs/signoff.csv``. Both runs give the figures above, and also pass
+LVS, and DRC on 406 of the die's 2,028 windows (the deck took 7,127 s on
+four cores and 4,435 s on eight). The drop at line rate is 0.93% on VDD and 1.23% on VSS, and power 252.0 mW. The
 slew misses and the one capacitance miss (``place2479/Y``, 95.1 fF
 against 92.2 at FF) are at the top's repeater that drives
 ``upd_op[0]`` into the four instances: that pin presents 38.9 fF in the
@@ -119,7 +118,17 @@ the top's repair sized the repeater for, since the ECO's mask logic puts
 a CKINVDCx20 inverter (``u_valid._45751_``) on the pin itself. The recorded
 run ends in SIGNOFF OPEN with 26 checks passed: slack, electrical and
 levels are open on their pending rows (the ECO partition itself is not
-signed off), and no check fails.
+signed off), and no check fails:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed
+   OPEN  slack        33 of 36 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 4435 s
+   OPEN  levels       1 of 2 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bosna_acl_eco (not signed off): 26 passed; open: slack, electrical, levels
 
 Flat timing of this hierarchy (``scripts/flat_timing.sh -t
 build/signoff/bosna_acl_eco -m build/signoff/acl_match_eco -r

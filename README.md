@@ -4,7 +4,7 @@ Bosna-ACL is the ingress range-matching classifier of one 800GbE port pipeline o
 
 ![Routed top level, run top-11 (f6bfc9e)](runs/bosna_acl_route.png)
 
-The design is not signed off. The range encoder gives SIGNOFF PASS with 27 checks at line rate (run renc-14, f6bfc9e): 5.29 mW, 0.853% drop on VDD against its 1% share, setup +1.4 ps at SS and hold +9.1 ps at FF. Its grid has eleven M5 straps 10.08 um apart, its gated clock nets keep the default spacing, which took its detailed route from over five hours to 12 minutes, and its final stage swaps 19 cells of the configuration read-back to SLVT. The match partition, rebuilt again from an empty build folder (run match-25, flow of f84f66b with the sign-off configuration of 50f36ab, which repeats match-24 through the route), gives SIGNOFF OPEN with 26 checks passed: every failure is on the pending list, and power and IR at line rate pass (59.7 mW, 0.877% on VSS). Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top has been built again on these partitions with the mended core-reset handshake (run top-11, f6bfc9e). It routes with no violation. Its sign-off passes equivalence, crossings, clocks, electrical, routing, LVS, power and IR (1.23% on VSS at line rate against the top grid's 2%), and misses setup by 5.8 ps at SS (`u_match1` to `u_bridge.upd_start[3]`) and hold by 8.0 ps at FF on the request paths into the encoder, as in run top-10. Its DRC passes on the 406 of 2,028 windows that the deck drew, and the levels check stays open while the match partition is. Flat timing across the levels misses setup by 65.2 ps at SS on the request into the encoder's registers, which the top passes on the encoder's views, and hold by 6.0 ps at FF on a result output (run top-11). Flat, the request budget counts from the mean of every register in the hierarchy, 48.1 ps later than the mean of the top's own registers that the top's sign-off sees, and the encoder's timing view leaves out the 5% derates inside the encoder, about 18 ps on these paths (`runs/top-11.rst`). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
+The design is not signed off. The range encoder gives SIGNOFF PASS with 27 checks at line rate (run renc-14, f6bfc9e): 5.29 mW, 0.853% drop on VDD against its 1% share, setup +1.4 ps at SS and hold +9.1 ps at FF. Its grid has eleven M5 straps 10.08 um apart, its gated clock nets keep the default spacing, which took its detailed route from over five hours to 12 minutes, and its final stage swaps 19 cells of the configuration read-back to SLVT. The match partition, rebuilt again from an empty build folder (run match-25, flow of f84f66b with the sign-off configuration of 50f36ab, which repeats match-24 through the route), gives SIGNOFF OPEN with 26 checks passed: every failure is on the pending list, and power and IR at line rate pass (59.7 mW, 0.877% on VSS). Its DRC, LVS, clock and port-register checks pass (port registers within 12.8 ps of their mean at SS, 17.4 ps at FF, against 40 ps). Setup misses by 58.6 ps at SS on 73 write registers of slice 5, because the insert-path signal from the engine is buffered 150 um up the middle strip and back down to them, which the extracted wires make 57.7 ps slower than the global route's estimate. Hold misses by 0.55 ps at FF on 2 SRAM address pins, 22 pins exceed the slew limit, and the router leaves 2 M4 markers at column 1's SRAM pin edge. The routed repair, which would mend the slew, made the setup miss worse once its buffer was routed, so the flow dropped it. The top has been built again on these partitions with the mended core-reset handshake (run top-11, f6bfc9e). It routes with no violation. Its sign-off passes equivalence, crossings, clocks, electrical, routing, LVS, power and IR (1.23% on VSS at line rate against the top grid's 2%), and misses setup by 5.8 ps at SS (`u_match1` to `u_bridge.upd_start[3]`) and hold by 8.0 ps at FF on the request paths into the encoder, as in run top-10. Its DRC passes on the 406 of 2,028 windows that the deck drew, and the levels check stays open while the match partition is. Flat timing across the levels misses setup by 65.2 ps at SS on the request into the encoder's registers, which the top passes on the encoder's views, and hold by 6.0 ps at FF on a result output (run top-11). Flat, the request budget counts from the mean of every register in the hierarchy, 48.1 ps later than the mean of the top's own registers that the top's sign-off sees, and the encoder's timing view leaves out the 5% derates inside the encoder, about 18 ps on these paths (run top-11, f6bfc9e, read again at 521a49d; `runs/top-11.rst`). The late change's ECO has no signed-off run yet. `signoff/pending` lists every open item with its figure and cause, and `runs/` holds each run's record.
 
 A `make signoff` from an empty build folder at one commit has not yet run to its end. Runs match-24 and match-25 built and signed off the match partition in about five hours. The encoder now takes about 40 minutes from synthesis to sign-off, and the top about an hour to its final stage.
 
@@ -34,7 +34,7 @@ The run names refer to `runs/runs.rst`, where each run's commit is given.
 
 ## Late change
 
-The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`, sign-off with `make eco-signoff-acl_match`) and is not signed off. On the final database of run match-25 it kept outline and pins and moved or removed 0.07% of the frozen cells, and its route ended with 10 router markers after 30 rounds (run eco-6, 50f36ab to f41ac0d). Its power and drop at line rate pass, 59.7 mW and 0.930% on VSS at the same clock buffer as the frozen partition (estimates, since the SRAM power comes from the typical view). The inserted mask registers clock up to 180 ps after the partition's mean, so setup misses by 203.7 ps at SS and hold by 112.2 ps at SS and 96.0 ps at FF, 80 pins exceed the slew limit, and three M3 shorts to VDD stand beside the mask logic. The routed repair's 489 hold buffers left its router at 3,180 violations, so the flow dropped it. The earlier runs eco-2 to eco-5 are recorded in `runs/`. The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`). On run top-11 with eco-6's partitions its sign-off (521a49d, recorded) passes equivalence, crossings, clocks, routing, LVS, DRC (on the 406 of 2,028 windows drawn), IR (1.23% on VSS at line rate), power (252.0 mW), bench, coverage and mutants, and ends in SIGNOFF OPEN with 26 checks passed: setup misses by 119.3 ps at SS on the update busy flag into the bridge, hold by 8.0 ps at FF as in the frozen top, and the top's repeater for `upd_op[0]` breaks the slew and capacitance limits, because the ECO partition puts a large inverter on that pin (38.9 fF against 1.1). Flat timing of this hierarchy misses setup by 270.4 ps at SS behind that repeater and hold by 36.5 ps at FF at a mask register inside a match instance (`runs/eco-6.rst`). `make handoff` writes the hand-off views of every level and variant.
+The rule-valid mask is specified, written and tested as patches under `eco/`, which `make eco-source` applies to a copy of the sources, so that the frozen design still builds as it was. It adds opcodes VALIDATE (4) and INVALIDATE (5), clears every bit at a core reset, and masks the match vector ahead of the priority encoder. On the patched sources the benches pass at the partition and at the top, with 100% line and branch coverage, and 30 of 30 and 20 of 20 mutants caught in the partition (29 and 20 at the top), run with `signoff/acl_match_eco.toml` and `signoff/bosna_acl_eco.toml` limited to bench, coverage and mutants. The physical ECO runs as make stages on the routed match partition (`make eco-final-acl_match`, sign-off with `make eco-signoff-acl_match`) and is not signed off. On the final database of run match-25 it kept outline and pins and moved or removed 0.07% of the frozen cells, and its route ended with 10 router markers after 30 rounds (run eco-6, 50f36ab to f41ac0d). Its power and drop at line rate pass, 59.7 mW and 0.930% on VSS at the same clock buffer as the frozen partition (estimates, since the SRAM power comes from the typical view). The inserted mask registers clock up to 180 ps after the partition's mean, so setup misses by 203.7 ps at SS and hold by 112.2 ps at SS and 96.0 ps at FF, 80 pins exceed the slew limit, and three M3 shorts to VDD stand beside the mask logic. The routed repair's 489 hold buffers left its router at 3,180 violations, so the flow dropped it. The earlier runs eco-2 to eco-5 are recorded in `runs/`. The top on the four ECO instances is the frozen top's database with its GDS merged again (`make eco-final-bosna_acl`). On run top-11 with eco-6's partitions its sign-off (521a49d, recorded) passes equivalence, crossings, clocks, routing, LVS, DRC (on the 406 of 2,028 windows drawn), IR (1.23% on VSS at line rate), power (252.0 mW), bench, coverage and mutants, and ends in SIGNOFF OPEN with 26 checks passed: setup misses by 119.3 ps at SS on the update busy flag into the bridge, hold by 8.0 ps at FF as in the frozen top, and the top's repeater for `upd_op[0]` breaks the slew and capacitance limits, because the ECO partition puts a large inverter on that pin (38.9 fF against 1.1). Flat timing of this hierarchy (on the folders of its first whole sign-off run, 3192c92) misses setup by 270.4 ps at SS behind that repeater and hold by 36.5 ps at FF at a mask register inside a match instance (`runs/eco-6.rst`). `make handoff` writes the hand-off views of every level and variant.
 
 ## Size and outlines
 
