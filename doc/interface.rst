@@ -300,7 +300,7 @@ The two clock domains have their own resets. Each is sampled by a two-flop synch
 Core reset (``rst_n``)
   Lookups presented while the core is in reset are dropped, and no result is driven (``res_valid`` low). Results registered before the core enters reset, at the first two edges after ``rst_n`` falls, are delivered, and lookups still in the pipeline then are lost. A lookup presented at the first edge at which the core is out of reset, the third rising edge of ``clk`` with ``rst_n`` high, is carried out. An update that was running stops, its busy bit clears, and its rule is left half written (see Rule tables).
 
-  The APB side is told of every core reset, however short and however soon after another. From the assertion of ``rst_n`` until a window after its release has passed, every transfer that the core has not yet carried out completes with ``pslverr`` and has no effect, including one that was waiting when the reset came, and no transfer raised before or during the reset is carried out after it. The window is longer after a short reset. Counted from the release of ``rst_n`` to the rising edge of ``pclk`` that begins the transfer's access phase, it ends between 1.17 and 1.23 ``pclk`` cycles after a reset of 40 ``clk`` cycles or more and between 4.01 and 4.07 cycles after a two-cycle reset, depending on the phase between the clocks. A reset that follows another within a few ``pclk`` cycles can extend it to 7.0 cycles after its own release. The APB side acknowledges the indication by itself, so software learns of a core reset only from a transfer refused in this window.
+  The APB side is told of every core reset, however short and however soon after another. From the assertion of ``rst_n`` until a window after its release has passed, every transfer that the core has not yet carried out completes with ``pslverr`` and has no effect, including one that was waiting when the reset came, and no transfer raised before or during the reset is carried out after it. The window is longer after a short reset. Counted from the release of ``rst_n`` to the rising edge of ``pclk`` that begins the transfer's access phase, and for a reset that begins ten ``pclk`` cycles or more after the release of the one before, it ends between 1.16 and 1.24 ``pclk`` cycles after a reset of 40 ``clk`` cycles or more, between 4.00 and 4.08 cycles after a two-cycle reset, and between those for the lengths between, depending on the phase between the clocks. After a reset that begins within ten ``pclk`` cycles of the release of another, it ends between 1.16 and 7.0 cycles after its own release. The APB side acknowledges the indication by itself, so software learns of a core reset only from a transfer refused in this window.
 
   A transfer that the core had carried out before it entered reset keeps its effect on storage that the reset does not clear. It completes normally if its acknowledge had already reached the APB side, and otherwise with ``pslverr``, so a write can complete with ``pslverr`` although it took effect.
 
