@@ -109,10 +109,10 @@ The same sign-off ran again whole, with no input of the layout changed:
 521a49d, since the first gave SIGNOFF FAIL only for want of a row in
 ``runs/signoff.csv``. Both runs give the figures above, and also pass
 LVS, and DRC on 406 of the die's 2,028 windows (the deck took 7,127 s on
-four cores and 4,435 s on eight). The drop at line rate is 0.93% on VDD and 1.23% on VSS, and power 252.0 mW. The
-slew misses and the one capacitance miss (``place2479/Y``, 95.1 fF
-against 92.2 at FF) are at the top's repeater that drives
-``upd_op[0]`` into the four instances: that pin presents 38.9 fF in the
+four cores and 4,435 s on eight). The drop at line rate is 0.93% on VDD
+and 1.23% on VSS, and power 252.0 mW. The slew misses and the one
+capacitance miss (``place2479/Y``, 95.1 fF against 92.2 at FF) are at
+the top's repeater that drives ``upd_op[0]`` into the four instances: that pin presents 38.9 fF in the
 ECO partition's fast view, against 1.1 fF in the frozen partition's that
 the top's repair sized the repeater for, since the ECO's mask logic puts
 a CKINVDCx20 inverter (``u_valid._45751_``) on the pin itself. The recorded
